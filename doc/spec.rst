@@ -1,0 +1,497 @@
+Hamal-CHT specification
+=======================
+
+Hamal-CHT is the time-domain channel tracker of our DTMB vehicular TV
+demodulator. It sits between the synchronizer and the ICI-aware equalizer.
+It takes received symbols at 7.56 Msym/s, estimates the channel impulse
+response (CIR) from the PN header of every frame, tracks the strongest taps
+from header to header with a two-coefficient complex RLS predictor, and
+sends every body symbol on together with the tap set that the equalizer
+should use for it. The block is hardened flat in IHP SG13G2 as ``hamal_cht``
+and runs at 120 MHz on ``clk``, so a symbol arrives every 1000/63 = 15.873
+cycles. A 50 MHz APB port on its own clock ``pclk`` sets the mode, the
+energy threshold and the forgetting exponent m.
+
+Ports, registers and the outcome of colliding requests are given in the
+interface description. This page gives the algorithm, the numbers and the
+implementation plan.
+
+Frames
+------
+
+A frame is a PN header followed by a 3,780-symbol body.
+
+============ ======== ======== ======= ============ ======== ==========
+Header       Length   Prefix S M-seq M Postfix      Lags N   Shift sh
+============ ======== ======== ======= ============ ======== ==========
+PN420        420      82       255     83           256      1
+PN945        945      217      511     217          512      2
+============ ======== ======== ======= ============ ======== ==========
+
+The frame-start flag (``s_axis_tuser[0]``) marks the first header symbol and
+``s_axis_tuser[1]`` gives the header mode (1 for PN945) on that symbol. All
+frame lengths (4,200 and 4,725) are multiples of three, so every frame
+starts on a ring word.
+
+The header carries an m-sequence of fixed phase. The PN420 sequence comes
+from the 8-stage Fibonacci register with feedback polynomial
+x^8 + x^6 + x^5 + x^4 + 1, the PN945 sequence from the 9-stage register
+with x^9 + x^5 + 1. Both start from state 1 (only the lowest stage set),
+and the chip is the output of the lowest stage: c[k] is +1 for a 0 bit and
+-1 for a 1 bit. The prefix is the last S chips of the sequence and the
+postfix the first ones, so the header is the sequence extended cyclically.
+The exact register recurrence is
+
+.. code-block:: text
+
+   state s (bits s[0] .. s[L-1]), s = 1 at k = 0
+   chip bit b[k] = s[0]
+   PN420: f = s[0] ^ s[2] ^ s[3] ^ s[4]      (taps of x^8, x^6, x^5, x^4)
+   PN945: f = s[0] ^ s[4]                   (taps of x^9, x^5)
+   next state = (s >> 1) | (f << (L - 1))
+
+Tracking loop
+-------------
+
+Frames are counted from the first frame start after reset (frame 0). For
+each header n the tracker
+
+1. correlates the m-sequence part of the header against the local sequence
+   for N lags and writes the snapshots to the CIR memory,
+2. ranks the lag energies and keeps the strongest ``TAPS`` above the
+   threshold,
+3. matches them by delay to the tracked taps,
+4. runs one RLS update for each tracked tap,
+5. and, once header n is done, the trajectories of body n-1 are loaded and
+   body n-1 leaves on the output, one set per symbol.
+
+So body n-1 leaves after header n has arrived and been processed. The
+trajectory of a tap across body n-1 is the quadratic through the CIR value
+of header n-1 (t = 0), header n (t = 1) and the RLS prediction for header
+n+1 (t = 2).
+
+Correlation
+^^^^^^^^^^^
+
+Let r[i] be the i-th received sample of the frame (i = 0 at the frame
+start), as a complex number with 10-bit I and Q. The correlation at lag L is
+
+.. code-block:: text
+
+   acc[L] = sum over k = 0 .. M-1 of r[S + L + k] * c[k]      (I and Q apart)
+   snap[L] = sat16(rnd(acc[L], sh))        for L = 0 .. N-2
+   snap[N-1] = 0
+
+The last lag is forced to zero. Lag N-1 of an M-chip sequence with
+M = N - 1 meets the sequence at the phase of lag 0 one period later, so it
+would show a copy of the lag-0 tap that does not exist in the channel.
+Note that the last lags reach past the header into the body (up to sample
+S + N + M - 2, that is 1,238 for PN945), so the correlator waits for those
+samples.
+
+The correlator works in passes of 16 lags. Pass p (p = 0 .. N/16 - 1)
+streams samples r[S + 16p + i] for i = 0 .. M + 14 past 16 lanes. Lane j
+adds r * c[i - j] where 0 <= i - j < M, so lane j ends the pass holding
+acc[16p + j]. A pass starts only when its last sample, r[S + 16p + M + 14],
+has been written to the ring. The PN window is a 16-chip shift register fed
+by the local generator, restarted at k = 0 for every pass.
+
+A PN945 correlation takes 32 passes of 526 samples, about 17,000 cycles. Pass
+0 can start 203 symbols before the end of the header, and the passes then
+outrun the input, so the last one ends about 13,800 cycles after the last
+header sample.
+
+Selection
+^^^^^^^^^
+
+Energy is E = I^2 + Q^2 of the snapshot (31 bits, unsigned). Lag L is a
+candidate when E > THRESH and L < N - 1. Candidates are ranked by E,
+largest first. Between equal energies the smaller lag ranks first. The list
+keeps the first ``TAPS`` candidates.
+
+The hardware inserts each candidate, in increasing lag order, at the
+position given by the number of entries with energy greater than or equal
+to its own, and drops the last entry when the list is full. This gives
+exactly the ranking above.
+
+Delay matching
+^^^^^^^^^^^^^^
+
+The tracker has ``TAPS`` slots, each with a valid bit and a 9-bit delay.
+All slots are empty after reset and after a loss of frame lock. For the
+list of header n, in three steps:
+
+1. In rank order, each entry of delay d claims the lowest-numbered slot
+   that is valid, not yet claimed, and whose delay differs from d by at
+   most one. The slot takes delay d and is a continuing slot.
+2. Valid slots that were not claimed become empty.
+3. In rank order, each entry that claimed nothing takes the lowest-numbered
+   empty slot and becomes a new slot.
+
+No two slots end with the same delay, since list entries have distinct lags.
+
+RLS update
+^^^^^^^^^^
+
+All RLS quantities are 24-bit two's complement with 19 fraction bits
+(value = integer / 2^19, range -16 to 16). Snapshots enter the RLS as
+x(v) = v * 16, so a 16-bit snapshot of 32767 is just under 1.0.
+
+Two narrowing operators are used everywhere:
+
+.. code-block:: text
+
+   rnd(v, n)  = v / 2^n rounded to nearest, ties away from zero
+              = (v + 2^(n-1)) >> n            for v >= 0
+              = -((-v + 2^(n-1)) >> n)        for v < 0
+   satW(v)    = v clamped to [-2^(W-1), 2^(W-1) - 1]
+   q(v)       = sat24(rnd(v, 19))
+
+q is applied once to an exact sum of products. Complex products expand in
+the usual way, and conj is the complex conjugate.
+
+For each valid slot, in slot order, with z the snapshot of header n and a
+the snapshot of header n-1 at the slot's delay (read from the CIR memory),
+lambda = 2^19 - 2^(19-m) and g = rnd(2^38 / lambda) (the table of g below):
+
+*New slot.* The state is set to w1 = 2^19, w2 = 0, P11 = P22 = 2^19,
+P12 = 0, u1 = x(z), u2 = x(a). The prediction is p16 = sat16(2z - a)
+(linear extrapolation). No update runs.
+
+*Continuing slot.* With the stored state and d = x(z):
+
+.. code-block:: text
+
+   pi1   = q(P11*u1 + P12*u2)
+   pi2   = q(conj(P12)*u1 + P22*u2)
+   alpha = q(2^19*lambda + Re(conj(u1)*pi1) + Re(conj(u2)*pi2))
+   r     = floor(2^38 / max(alpha, 2^17))            (divider)
+   k1    = q(pi1 * r)
+   k2    = q(pi2 * r)
+   e     = q(2^19*d - conj(w1)*u1 - conj(w2)*u2)
+   w1    = q(2^19*w1 + k1*conj(e))
+   w2    = q(2^19*w2 + k2*conj(e))
+   T11   = q(2^19*P11 - Re(k1*conj(pi1)))
+   T22   = q(2^19*P22 - Re(k2*conj(pi2)))
+   T12   = q(2^19*P12 - k1*conj(pi2))
+   P11   = q(T11 * g),  P22 = q(T22 * g),  P12 = q(T12 * g)
+   u2    = u1,  u1 = d
+   p     = q(conj(w1)*u1 + conj(w2)*u2)               (new w, new u)
+   p16   = sat16(rnd(p, 4))
+
+Written out, Re(conj(u)*pi) = u.re*pi.re + u.im*pi.im,
+conj(w)*u = (w.re*u.re + w.im*u.im) + j(w.re*u.im - w.im*u.re),
+k*conj(e) = (k.re*e.re + k.im*e.im) + j(k.im*e.re - k.re*e.im), and
+conj(P12)*u = (P12.re*u.re + P12.im*u.im) + j(P12.re*u.im - P12.im*u.re).
+A complex times a real (pi * r, T * g) scales both parts.
+
+=== ======= === ======= === ======= === ======= === =======
+m   g       m   g       m   g       m   g       m   g
+=== ======= === ======= === ======= === ======= === =======
+1   1048576 4   559241  7   528416  10  524801  13  524352
+2   699051  5   541201  8   526344  11  524544  14  524320
+3   599186  6   532610  9   525314  12  524416  15  524304
+=== ======= === ======= === ======= === ======= === =======
+
+The m register holds 1 to 15 (see the interface description).
+
+Divider
+^^^^^^^
+
+The reciprocal is r = floor(2^38 / D) with D = max(alpha, 2^17), so
+2^17 <= D < 2^23 and r < 2^21. The divider is non-restoring and retires two
+quotient bits per cycle: 24 bits in 12 cycles, plus one cycle to load. The
+partial remainder R is 26-bit signed and starts at 2^14 (the dividend's bits
+above the 24 quotient positions, all below D). Each radix-2 step is
+
+.. code-block:: text
+
+   R = (R >= 0) ? 2R - D : 2R + D      (dividend bits below are all zero)
+   q_bit = (R >= 0)
+
+and the quotient bits, MSB first, are floor(2^38 / D). Two dependent steps
+per cycle form the loop that sets the clock: the second step is computed for
+both signs of the first and selected by it. No timing exception applies to
+the loop.
+
+Trajectory
+^^^^^^^^^^
+
+For body n-1 every valid slot gets a quadratic in the body position
+s = 0 .. 3779, with t = s / 4096, through a (t = 0), z (t = 1) and p16
+(t = 2). Scaled by 2^25 it is an integer polynomial, which the generator
+steps by forward differences:
+
+.. code-block:: text
+
+   c2    = p16 - 2z + a
+   Y(0)  = a * 2^25
+   D1(0) = 2^13 (z - a) - 2^12 c2 + c2
+   D2    = 2 c2
+   Y(s+1) = Y(s) + D1(s),  D1(s+1) = D1(s) + D2
+   tap(s) = sat11(rnd(Y(s), 30))          (I and Q apart)
+
+In hold mode (MODE.hold = 1) the trajectory is constant: Y(0) = z * 2^25,
+D1 = D2 = 0. Bounds: |Y| < 2^43 (45-bit register), |D1| < 2^32 (34-bit),
+|D2| < 2^19 (20-bit), all exact.
+
+The generator steps two slots per cycle, so a set of ``TAPS`` taps takes
+``TAPS``/2 cycles after its symbol beat.
+
+Narrowing points
+^^^^^^^^^^^^^^^^
+
+========================== ================== ===========================
+Where                      From               To
+========================== ================== ===========================
+correlator snapshot        acc (20 bits)      16 bits, rnd(sh), sat16
+RLS products               exact sum          24 bits, rnd(19), sat24
+RLS prediction             24 bits            16 bits, rnd(4), sat16
+new-slot prediction        2z - a (18 bits)   16 bits, sat16
+output tap                 Y (45 bits)        11 bits, rnd(30), sat11
+========================== ================== ===========================
+
+Ring and frame timing
+---------------------
+
+The ring has 2,048 64-bit words in four 512-word banks, word w in bank
+w mod 4 at address w div 4. A word holds three samples and four flags:
+
+========== ===========================================================
+Bits       Content
+========== ===========================================================
+19:0       sample 0: Q[9:0] in 19:10, I[9:0] in 9:0
+39:20      sample 1
+59:40      sample 2
+60         the word is the first of a frame
+61         that frame's header is PN945
+63:62      zero
+========== ===========================================================
+
+The ring holds 6,144 samples. When the last sample of PN945 header n has
+arrived, body n-1 and header n take 4,725 of them, so 1,419 samples remain
+before the ingress overwrites the start of body n-1. The first set of body
+n-1 must leave within 1,400 symbol periods (22,222 cycles) of that sample.
+
+================================================= =============
+Step after the last sample of header n (PN945)    Cycles
+================================================= =============
+correlation, 32 passes, remaining after the end   13,900
+selection (overlapped) and matching               100
+RLS, 16 taps at about 48 cycles                   800
+trajectory load and egress start                  60
+total, against 22,222                             14,860
+================================================= =============
+
+With ``TAPS`` = 24 the RLS takes 1,200 cycles. PN420 needs 16 passes of
+270 samples and is not binding. Once the egress runs it sends a set every
+``TAPS``/2 + 1 cycles against 15.873 cycles per input symbol, so it gains on
+the input. An output stall long enough to let the ingress reach the
+egress's next unread word is an overrun (see the interface description).
+
+The ingress writes one word every 47.6 cycles, the correlator reads one
+every 3 cycles during a pass and the egress one every 3 sets. A write wins
+a bank conflict. The correlator keeps a two-word prefetch and the egress a
+two-word queue, so neither runs dry from a lost cycle.
+
+Memories
+--------
+
+Every SRAM sits behind a wrapper that registers all its inputs and captures
+``A_DOUT`` in a flop with no logic in front of it. A request presented in
+cycle t reaches the macro at edge t+2, and read data is on the wrapper's
+output in cycle t+3. Requests take effect in the order given, so a read
+after a write to the same word returns the new data.
+
+=========== ======================== ===============================================
+Instance    Macro                    Use
+=========== ======================== ===============================================
+u_ring0..3  RM_IHPSG13_1P_512x64     ring banks 0 to 3
+u_cir       RM_IHPSG13_1P_512x64     CIR, lag L at word L
+u_hist      RM_IHPSG13_1P_256x64     RLS state, slot i at words 8i to 8i+7
+=========== ======================== ===============================================
+
+A CIR word holds one lag of two headers: bits 31:0 the header of even
+frame number (I in 15:0, Q in 31:16), bits 63:32 the header of odd frame
+number. The correlator writes its half with the bit mask. A register per
+half holds the lag count of the header in it (0 after reset and after a loss
+of lock), and a lag at or above that count reads as zero. This keeps a PN945
+header that follows a PN420 one from reading lags 256 to 511 of a header
+two frames back.
+
+The history slot of tap slot i holds
+
+====== ==================================================
+Word   Bits 47:0 (24-bit fields, low field first)
+====== ==================================================
+8i     w1.re, w1.im
+8i+1   w2.re, w2.im
+8i+2   P11, P22
+8i+3   P12.re, P12.im
+8i+4   u1.re, u1.im
+8i+5   u2.re, u2.im
+====== ==================================================
+
+Bits 63:48 and words 8i+6 and 8i+7 are unused and written as zero.
+
+All macros have ``A_DLY`` tied to 1 and their ``A_BIST_*`` pins tied off
+with ``A_BIST_EN`` at 0. ``A_BM`` is all ones on the ring and history
+macros. BIST reaches the macros through a mux in front of each wrapper's
+input register.
+
+Fixed-point summary
+-------------------
+
+========================== ======== ========================================
+Quantity                   Bits     Scale
+========================== ======== ========================================
+input sample I, Q          10       integer
+snapshot                   16       integer
+energy                     31       unsigned
+RLS values                 24       Q4.19
+trajectory Y, D1, D2       45,34,20 2^25 per snapshot LSB
+output tap I, Q            11       snapshot / 32
+========================== ======== ========================================
+
+Clocks, resets and modes
+------------------------
+
+========= ======================== ==========================================
+Clock     Period                   Domain
+========= ======================== ==========================================
+clk       8.33 ns (func), 40 ns    all but the APB registers
+pclk      20 ns, unrelated to clk  apb_regs and the APB half of cfg_sync
+========= ======================== ==========================================
+
+In test mode ``clock_mux`` clocks the pclk registers from ``clk``, so every
+flop shifts on one clock and the chains need no lockup latches.
+
+``rst_n`` and ``preset_n`` are active low. Each goes through a two-flop
+synchronizer in its own domain, and every flop resets synchronously from the
+synchronized signal. Each domain sends its synchronized reset state to the
+other through another two-flop synchronizer. While ``bist_en`` is high the
+functional clk logic (all but the SRAM wrappers and ``bist_mux``) is held in
+reset as well, and it leaves BIST as it leaves ``rst_n``.
+
+Minimum reset lengths: ``rst_n`` low for 8 clk cycles, ``preset_n`` low for
+4 pclk cycles. Eight clk cycles (66.6 ns) also cover three pclk periods, so
+the APB side sees every clk reset, and the clock gates get the edge that
+their reset needs (below).
+
+What each reset does:
+
+- ``rst_n`` alone clears the tracker: frame lock, tracked slots, CIR lag
+  counts, pending bodies, counters and the clk half of both handshakes. The
+  APB registers keep their values. When the clk side leaves reset it holds
+  ``s_axis_tready`` low until a full copy of the configuration has arrived
+  from the APB side, and the first frame after that runs with it.
+- ``preset_n`` alone sets the APB registers to their defaults and clears the
+  APB half of both handshakes. The tracker runs on. When the APB side leaves
+  reset it sends a full copy (the defaults), which the tracker applies from
+  the next frame start.
+- Both together give the state after power-up.
+
+Configuration crosses by a four-phase handshake that always carries the
+whole configuration (MODE, THRESH and m, 37 bits). The APB side loads a
+holding register and raises its request, and the holding register is never
+reset, so it is stable whenever the clk side can capture it. The clk side
+captures the holding register into its shadow register when it sees the
+request, and raises its acknowledge. Either reset clears both halves of the
+handshake. The shadow loads the active registers at every accepted frame
+start. Status returns by the same kind of handshake, started by the clk
+side whenever the previous one has completed.
+
+Clock gates (``clock_gate``, around ``sg13g2_slgcp_1``) switch the
+correlator lanes, the RLS datapath and the trajectory state. The test
+enable is ``scan_en``, so they are transparent in shift. Each gate's enable
+is the functional enable or the domain's reset, so a reset reaches the
+gated flops even when the unit is idle.
+
+========= ==================================== ==============================
+Mode      Case analysis                        Clocks
+========= ==================================== ==============================
+func      test_mode = 0, scan_en = 0           clk 8.33 ns, pclk 20 ns
+shift     test_mode = 1, scan_en = 1           clk 40 ns
+========= ==================================== ==============================
+
+Scan
+----
+
+Full scan in eight chains whose lengths are within 10% of one another,
+stitched in placement order after global placement, on ``clk``. No chain
+ends on the first stage of a synchronizer. ``scan_in[7:0]`` and
+``scan_out[7:0]`` stand in the RTL with ``scan_out`` tied low, and the flow
+rewires them.
+
+Unit boundaries
+---------------
+
+======================= ====================================================
+Unit                    Job
+======================= ====================================================
+axis_ingress            input handshake, frame lock, 3-sample packing
+ring_ctrl               four-bank ring, write priority, read streams, overrun
+corr_array, corr_lane   PN generator, 16-lag passes, snapshot rounding
+tap_select              CIR writes and reads, energy, ranking, delay matching
+rls_engine              per-slot RLS update, history memory
+nr_divider              radix-4 non-restoring reciprocal
+traj_gen                quadratic coefficients, two taps per cycle, rounding
+axis_egress             body read-back, set assembly, output handshake
+apb_regs, cfg_sync      APB slave, configuration and status crossing
+bist_mux                registered BIST bus to the six wrappers and back
+======================= ====================================================
+
+Between the front end (ingress, ring, correlator, egress) and the back end
+(selector, RLS, trajectory) the signals are:
+
+==================== ====== =========================================================
+Signal               Dir    Meaning
+==================== ====== =========================================================
+hdr_start            F->B   pulse: a header's correlation begins
+hdr_pn945            F->B   with hdr_start: 512 lags (else 256)
+hdr_half             F->B   with hdr_start: CIR half (frame number bit 0)
+hdr_has_body         F->B   with hdr_start: a complete body waits for this header
+lag_valid            F->B   one snapshot, lags in increasing order, at most one a cycle
+lag_index[8:0]       F->B   its lag
+lag_i[15:0], lag_q   F->B   the snapshot (lag N-1 already zero)
+hdr_done             F->B   pulse: after the last lag of the header
+track_clear          F->B   pulse: loss of lock; empty all slots, clear lag counts
+egress_idle          F->B   no body is in progress on the output
+body_go              B->F   pulse: trajectories loaded, the waiting body may start
+tap_count[4:0]       B->F   valid slots, stable while a body is out
+pair_data[63:0]      B->F   the next tap pair to send (slots 2k+1, 2k)
+pair_take            F->B   pulse: pair_data was taken; step that pair, show the next
+==================== ====== =========================================================
+
+Floorplan
+---------
+
+The outline is a rectangle 1.5 wide to 1 high, sized for 54% utilization
+counting the SRAMs. The six SRAMs take 843,692 um2, so the core follows
+from the synthesized cell area. The SRAM pins all lie on one long edge, so
+the macros are only mirrored, never turned.
+
+The four ring banks form two face-to-face pairs at the north corners:
+``u_ring0`` and ``u_ring1`` along the north edge in R0 (pins down),
+``u_ring2`` and ``u_ring3`` below them in MX (pins up), with a band of about
+160 um between each pair for the wrappers. ``u_cir`` and ``u_hist`` sit back
+to back under ``u_ring2`` and ``u_ring3`` in R0, pins facing the compute
+band. The ring controller takes the column between the two stacks. The
+compute band below runs west to east in data order (ingress, correlator,
+selector, RLS and divider, trajectory, egress), so the input pins on the
+west edge meet the ingress and the output pins on the east edge meet the
+egress. APB, scan and BIST pins are on the south edge.
+
+Channels between macros get placement blockages, and the gap between the
+backs of u_cir and u_ring2 (and u_hist and u_ring3) gets a hard blockage.
+
+Power grid: Metal1 rails, Metal5 straps east-west, TopMetal1 straps
+north-south with the block's supply pins on TopMetal1. The Metal5 straps
+cross each SRAM's Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins.
+TopMetal2 is left to the chip. Signals use Metal1 to Metal5. The static IR
+drop must stay within 3% per rail at the workload's power.
+
+Clock tree: one ``clk`` tree rooted near the die centre, clock gates at
+branch level, fanout at most 8. Insertion delay is at most 2.7 ns to every
+flop and SRAM clock pin, and skew at most 0.6 ns, at the slow and the fast
+corner. The SRAM clock pins may be scheduled early inside that window.
