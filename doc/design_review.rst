@@ -1,0 +1,57 @@
+Hamal-CHT design review
+=======================
+
+The plan was reviewed twice by engineers who had no part in it and worked
+from the requirements and the plan alone. Each row below is a case that
+breaks the plan as first written, with what we changed and the test or run
+that covers it. Bench runs are named by their ``+test`` argument.
+
+First review
+------------
+
+==== ======== ============================================================= ============================================================== ===========================
+ID   Severity Failing case                                                  Fix                                                            Covered by
+==== ======== ============================================================= ============================================================== ===========================
+R1   high     A toggle handshake loses configuration across a reset of one   Four-phase handshake that always carries the whole              reset_clk, reset_apb,
+              side: after an even number of writes ``rst_n`` alone leaves    configuration. Either reset clears both halves, and the APB     reset_both
+              the tracker on defaults while APB reads back the programmed    side sends a full copy after either reset ends. Configuration
+              values, and a write during ``rst_n`` is lost.                  writes wait while the tracker is in reset or a copy is open.
+R2   medium   A clock gate closed during reset keeps its flops at power-up   Every gate's enable is the functional enable or the reset.     gate-level simulation from
+              state into the first frame.                                    The minimum reset length counts the gate's extra edge.          random and all-ones starts
+R3   medium   A bound of 9 cycles a set is right only for 16 taps.           The bench reports the beats of a set and the limits bound      workload
+                                                                             ``set_cycles - set_beats`` at 0.
+R4   medium   Counting input stalls from the end of reset counts the         The count starts at the first cycle with ``s_axis_tready``     workload, reset_clk
+              synchronizer's cycles.                                         high.
+R5   medium   PN945, PN945, PN420, PN945: the last header reads lags 256     A lag-count register per CIR half. A lag at or above it reads  mixed
+              to 511 from a header two frames back.                          as zero.
+R6   medium   ``bist_en`` in mid-frame loses ring writes and feeds BIST      BIST goes through the wrapper's input mux, the macros' own      bist
+              data to the correlator.                                        BIST pins are tied off, and the tracker is held in reset.
+R7   medium   SRAM input hold (1.05 ns at the slow corner) fails on about    BIST shares the functional port, the SRAMs are clocked early   first routed timing run
+              1,600 pins and is not in the area budget.                      inside the skew cap, one hold cell per input pin is budgeted.
+R8   medium   A 110 um ring band is too full and too many nets leave it.     A 160 um band, a shared write bus and one read mux per pair.   first placed run
+R9   (kept)   The cell ceiling is twice the planned size.                    Kept, since synthesis settings alone move the count by half.   first synthesis count
+                                                                             ``TAPS`` is chosen to come nearest 31,000 cells.
+R10  (kept)   No limit holds insertion delay to 2.7 ns or skew to 0.6 ns.    Our own script measures both over every flop and SRAM clock    routed runs
+                                                                             pin at both corners.
+==== ======== ============================================================= ============================================================== ===========================
+
+Second review
+-------------
+
+==== ======== ============================================================= ============================================================== ===========================
+ID   Severity Failing case                                                  Fix                                                            Covered by
+==== ======== ============================================================= ============================================================== ===========================
+S1   high     The last lag (511 for PN945, 255 for PN420) meets the          Lag N-1 is written as zero and never ranked.                    workload, pn420 (a strong
+              m-sequence at the phase of lag 0, so a single path at delay                                                                   path at delay 0)
+              0 shows a false echo one period later.
+S2   high     ``preset_n`` alone while a copy is open can let the tracker    The APB holding register is never reset, so a capture always   reset_apb (``preset_n`` in
+              capture a mix of old and reset bits, and the tracker keeps     sees stable data. The APB side sends the defaults after its     each cycle of a copy)
+              old values while APB reads return defaults.                    own reset ends.
+S3   medium   In scan capture (``test_mode`` 1, ``scan_en`` 0) the pclk      Open: a capture timing mode (all flops on ``clk`` at 40 ns,     not yet run
+              registers run on ``clk`` and their crossings become            no asynchronous groups) with hold checked at both corners
+              same-clock paths whose hold no mode checks.                    joins sign-off with the clock tree.
+S4   medium   After ``rst_n`` the first frame can start before the           ``s_axis_tready`` stays low until the first configuration      reset_clk, bist
+              configuration copy has arrived, so it runs on defaults.        copy is in the tracker's shadow register.
+S5   medium   BIST writes whole words, so a stuck CIR write-mask bit         ``bist_sel`` 6 and 7 write only the lower or upper half of     bist
+              passes the memory test.                                        ``u_cir``.
+==== ======== ============================================================= ============================================================== ===========================
