@@ -76,6 +76,9 @@ module rls_engine
   assign last_step = running & (step == (slot_is_new ? NEW_LAST_STEP : CONTINUE_LAST_STEP));
   assign slot_ready = ~rst & (~running | last_step);
   assign slot_take = slot_valid & slot_ready;
+
+  // An offered slot also clears idle, so the cycle of the last transfer never
+  // reads as idle.
   assign rls_idle = ~running & ~slot_valid;
 
   always_ff @(posedge clk) begin
@@ -95,6 +98,8 @@ module rls_engine
   end
 
   // Datapath clock
+  // The gate also opens on slot_valid, because the slot registers behind it load
+  // in the cycle of the transfer, before running is set.
   logic gated_clk;
 
   clock_gate u_gate (
