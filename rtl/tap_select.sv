@@ -191,10 +191,20 @@ module tap_select
     end
   end
 
+  // Sequencer
+  state_t               state;
+  logic [SLOT_BITS-1:0] step;
+  logic                 last_step;
+  logic [1:0]           countdown;
+
+  assign last_step = step == SLOT_BITS'(TAPS - 1);
+
   // Ranked list
   // An entry stays in place when its energy is at least the candidate's, so
   // the stay flags form a thermometer and the candidate lands after the last
   // entry that stays, which puts the earlier (smaller) lag first on a tie.
+  // During matching the lags rotate through entry 0 once per pass, which
+  // keeps a list multiplexer out of the claim search.
   logic        list_valid   [TAPS];
   logic [31:0] list_energy  [TAPS];
   logic [8:0]  list_lag     [TAPS];
@@ -233,6 +243,11 @@ module tap_select
         list_energy[j] <= 32'd0;
         list_lag[j] <= 9'd0;
       end
+    end else if (state == CLAIM || state == PLACE) begin
+      for (int j = 0; j < TAPS; j++) begin
+        list_valid[j] <= list_valid[(j + 1) % TAPS];
+        list_lag[j] <= list_lag[(j + 1) % TAPS];
+      end
     end else if (insert) begin
       for (int j = 0; j < TAPS; j++) begin
         if (!stay[j] && upper_stay[j]) begin
@@ -248,14 +263,6 @@ module tap_select
     end
   end
 
-  // Sequencer
-  state_t               state;
-  logic [SLOT_BITS-1:0] step;
-  logic                 last_step;
-  logic [1:0]           countdown;
-
-  assign last_step = step == SLOT_BITS'(TAPS - 1);
-
   // Slot table
   logic       table_valid   [TAPS];
   logic [8:0] table_delay   [TAPS];
@@ -263,7 +270,7 @@ module tap_select
   logic       table_claimed [TAPS];
   logic       entry_matched [TAPS];
 
-  // Claim search for the list entry under step
+  // Claim search for the list entry at the head
   logic [8:0]           entry_lag;
   logic                 entry_open;
   logic                 claim_hit [TAPS];
@@ -273,8 +280,8 @@ module tap_select
   logic [SLOT_BITS-1:0] empty_slot;
   logic [9:0]           delay_offset [TAPS];
 
-  assign entry_lag = list_lag[step];
-  assign entry_open = list_valid[step] & ~entry_matched[step];
+  assign entry_lag = list_lag[0];
+  assign entry_open = list_valid[0] & ~entry_matched[0];
 
   always_comb begin
     for (int j = 0; j < TAPS; j++) begin
@@ -439,10 +446,13 @@ module tap_select
         end
 
         CLAIM: begin
-          if (list_valid[step] && claim_found) begin
+          for (int j = 0; j < TAPS; j++) begin
+            entry_matched[j] <= entry_matched[(j + 1) % TAPS];
+          end
+          if (list_valid[0] && claim_found) begin
             table_claimed[claim_slot] <= 1'b1;
             table_delay[claim_slot] <= entry_lag;
-            entry_matched[step] <= 1'b1;
+            entry_matched[TAPS - 1] <= 1'b1;
           end
         end
 
@@ -454,6 +464,9 @@ module tap_select
         end
 
         PLACE: begin
+          for (int j = 0; j < TAPS; j++) begin
+            entry_matched[j] <= entry_matched[(j + 1) % TAPS];
+          end
           if (entry_open && empty_found) begin
             table_valid[empty_slot] <= 1'b1;
             table_delay[empty_slot] <= entry_lag;

@@ -148,16 +148,20 @@ module traj_gen
   always_ff @(posedge clk) begin
     if (rst | traj_clear) begin
       stage_valid <= 1'b0;
+      stage_index <= '0;
+      stage_hold <= 1'b0;
     end else begin
       stage_valid <= load_valid;
+      if (load_valid) begin
+        stage_index <= load_index;
+        stage_hold <= cfg_hold;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (load_valid) begin
-      stage_index <= load_index;
       stage_delay <= load_delay;
-      stage_hold <= cfg_hold;
       stage_a_i <= load_a_i;
       stage_a_q <= load_a_q;
       stage_z_i <= load_z_i;
@@ -221,16 +225,22 @@ module traj_gen
   always_ff @(posedge clk) begin
     if (rst | traj_clear) begin
       step_valid <= 1'b0;
+      step_pair <= '0;
+      step_on[0] <= 1'b0;
+      step_on[1] <= 1'b0;
     end else begin
       step_valid <= pair_take;
+      if (pair_take) begin
+        step_pair <= pair;
+        step_on[0] <= valid[current[0]];
+        step_on[1] <= valid[current[1]];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (pair_take) begin
-      step_pair <= pair;
       for (int p = 0; p < 2; p++) begin
-        step_on[p] <= valid[current[p]];
         step_delay[p] <= delay[current[p]];
         step_i[p] <= step_low(lane_i[current[p]]);
         step_q[p] <= step_low(lane_q[current[p]]);
