@@ -58,7 +58,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=pn420",
+      "+test=pn420 +header_cycles=50",
       "+test=mixed",
       "+test=overrun",
       "+test=config",
@@ -66,7 +66,8 @@
       "+test=reset_apb",
       "+test=reset_both",
       "+test=bist",
-      "+test=arith"
+      "+test=arith",
+      "+test=dense"
     ]
   },
   "spec": "doc/spec.rst",

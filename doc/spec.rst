@@ -104,7 +104,7 @@ header sample.
 Selection
 ^^^^^^^^^
 
-Energy is E = I^2 + Q^2 of the snapshot (31 bits, unsigned). Lag L is a
+Energy is E = I^2 + Q^2 of the snapshot (32 bits, unsigned, since both parts at -32768 give exactly 2^31). Lag L is a
 candidate when E > THRESH and L < N - 1. Candidates are ranked by E,
 largest first. Between equal energies the smaller lag ranks first. The list
 keeps the first ``TAPS`` candidates.
@@ -199,7 +199,7 @@ Divider
 ^^^^^^^
 
 The reciprocal is r = floor(2^38 / D) with D = max(alpha, 2^17), so
-2^17 <= D < 2^23 and r < 2^21. The divider is non-restoring and retires two
+2^17 <= D < 2^23 and r <= 2^21. The divider is non-restoring and retires two
 quotient bits per cycle: 24 bits in 12 cycles, plus one cycle to load. The
 partial remainder R is 26-bit signed and starts at 2^14 (the dividend's bits
 above the 24 quotient positions, all below D). Each radix-2 step is
@@ -291,7 +291,7 @@ egress's next unread word is an overrun (see the interface description).
 
 The ingress writes one word every 47.6 cycles, the correlator reads one
 every 3 cycles during a pass and the egress one every 3 sets. A write wins
-a bank conflict. The correlator keeps a two-word prefetch and the egress a
+a bank conflict. The correlator keeps a four-word prefetch and the egress a
 two-word queue, so neither runs dry from a lost cycle.
 
 Memories
@@ -347,7 +347,7 @@ Quantity                   Bits     Scale
 ========================== ======== ========================================
 input sample I, Q          10       integer
 snapshot                   16       integer
-energy                     31       unsigned
+energy                     32       unsigned
 RLS values                 24       Q4.19
 trajectory Y, D1, D2       45,34,20 2^25 per snapshot LSB
 output tap I, Q            11       snapshot / 32
@@ -495,3 +495,15 @@ Clock tree: one ``clk`` tree rooted near the die centre, clock gates at
 branch level, fanout at most 8. Insertion delay is at most 2.7 ns to every
 flop and SRAM clock pin, and skew at most 0.6 ns, at the slow and the fast
 corner. The SRAM clock pins may be scheduled early inside that window.
+
+Size
+----
+
+``TAPS`` is the main size knob, since the trajectory state (208 bits a
+slot) and the selector list scale with it. The first synthesis of the whole
+block with ``TAPS`` = 16 gave 78,434 logic cells (buffers and ties aside)
+and 9,810 flops, and ``TAPS`` = 12 gave 75,892 cells and 8,820 flops (run
+record "First synthesis and the choice of TAPS"). Both lie far above the
+planned 31,000 cells, mostly because of the RLS engine's four 24x24
+multipliers and the per-slot trajectory adders, so ``TAPS`` is 12, the
+value nearest the plan. A set is then 7 beats and leaves every 7 cycles.

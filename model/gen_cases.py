@@ -25,7 +25,7 @@ RESET_AT = {False: 3100, True: 3600}
 
 
 class Tap:
-    def __init__(self, delay, gain, phase_degrees, doppler_degrees=0.0, drift=0.0):
+    def __init__(self, delay, gain, phase_degrees, doppler_degrees=0.0, drift=0.0, shifts=(0,)):
         self.delay = delay
         self.gain = gain * cmath.exp(1j * math.radians(phase_degrees))
 
@@ -33,8 +33,14 @@ class Tap:
         self.turn = math.radians(doppler_degrees) / 4725
         self.drift = drift / 4725
 
+        # Whole-symbol delay shifts, one per 4725 symbols. Each takes over LEAD_IN
+        # symbols ahead of a PN945 header, so a header sees a single integer delay.
+        self.shifts = shifts
+
     def at(self, t):
-        return self.delay + self.drift * t, self.gain * cmath.exp(1j * self.turn * t)
+        shift = self.shifts[min(t // 4725, len(self.shifts) - 1)]
+        delay = self.delay + shift + self.drift * t
+        return delay, self.gain * cmath.exp(1j * self.turn * t)
 
 
 class Stimulus:
@@ -249,6 +255,44 @@ def bist():
     return stim, stim.received(taps, 3.0)
 
 
+def dense():
+    stim = Stimulus(111)
+    stim.lead_in()
+    for _ in range(4):
+        stim.frame(True)
+
+    # More paths above the threshold than tap slots. One path arrives a symbol later
+    # every frame and another a symbol earlier, and the receiver timing moves all others
+    # by one symbol down, up and down again, so every tracked slot matches a step each way.
+    taps = [
+        Tap(40, 0.8, 30, 2.0, shifts=(0, 1, 2, 3)),
+        Tap(230, 0.7, -100, -3.0, shifts=(0, -1, -2, -3)),
+    ]
+    timing = (0, -1, 0, -1)
+    paths = [
+        (2, 0.6, 75, 4.0),
+        (8, 0.5, 160, -2.0),
+        (16, 0.45, -40, 3.0),
+        (25, 0.42, 200, -4.0),
+        (58, 0.4, 10, 5.0),
+        (71, 0.38, 120, -3.0),
+        (90, 0.36, -150, 2.0),
+        (108, 0.34, 45, -5.0),
+        (127, 0.32, 260, 4.0),
+        (149, 0.3, -75, -2.0),
+        (170, 0.28, 95, 3.0),
+        (195, 0.26, -10, -4.0),
+        (262, 0.24, 180, 5.0),
+        (281, 0.22, -120, -3.0),
+        (305, 0.2, 60, 2.0),
+        (340, 0.18, 300, -5.0),
+        (380, 0.16, 140, 4.0),
+    ]
+    for delay, gain, phase, doppler in paths:
+        taps.append(Tap(delay, gain, phase, doppler, shifts=timing))
+    return stim, stim.received(taps, 3.0)
+
+
 def arith_sequence():
     """Header amplitudes of one delay-0 path whose RLS reaches the divider clamp.
 
@@ -302,6 +346,7 @@ BUILDERS = {
     "reset_both": reset_both,
     "bist": bist,
     "arith": arith,
+    "dense": dense,
 }
 
 

@@ -2,7 +2,7 @@
 package hamal_pkg;
 
   // tracked tap slots, even, 12 to 24
-  localparam int TAPS = 16;
+  localparam int TAPS = 12;
   localparam int SLOT_BITS = $clog2(TAPS);
   localparam int PAIRS = TAPS / 2;
 
