@@ -278,12 +278,12 @@ Step after the last sample of header n (PN945)    Cycles
 ================================================= =============
 correlation, 32 passes, remaining after the end   13,900
 selection (overlapped) and matching               100
-RLS, 16 taps at about 48 cycles                   800
+RLS, 12 taps at 54 cycles                         650
 trajectory load and egress start                  60
-total, against 22,222                             14,860
+total, against 22,222                             14,710
 ================================================= =============
 
-With ``TAPS`` = 24 the RLS takes 1,200 cycles. PN420 needs 16 passes of
+With ``TAPS`` = 24 the RLS takes 1,300 cycles. PN420 needs 16 passes of
 270 samples and is not binding. Once the egress runs it sends a set every
 ``TAPS``/2 + 1 cycles against 15.873 cycles per input symbol, so it gains on
 the input. An output stall long enough to let the ingress reach the

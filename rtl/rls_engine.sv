@@ -1,8 +1,9 @@
 // Two-coefficient complex RLS update, one tap slot at a time.
 // A continuing slot reads its six state words from the history memory, runs a
 // fixed schedule of multiply-accumulate operations and one reciprocal, writes
-// the new state back and emits its load. Four 24x24 multipliers feed two
-// accumulators, which are rounded either as one sum or as two results.
+// the new state back and emits its load. Four 24x24 multipliers, each split
+// into two 24x12 halves over two pipeline stages, feed two accumulators, which
+// are rounded either as one sum or as two results.
 
 module rls_engine
   import hamal_pkg::*;
@@ -61,7 +62,7 @@ module rls_engine
     OP_PRED_IM
   } operation_t;
 
-  localparam logic [5:0] CONTINUE_LAST_STEP = 6'd48;
+  localparam logic [5:0] CONTINUE_LAST_STEP = 6'd53;
   localparam logic [5:0] NEW_LAST_STEP = 6'd8;
   localparam logic signed [23:0] ONE = 24'sd524288;
   localparam logic signed [49:0] ROUND_BIAS = 50'sd262143;
@@ -169,8 +170,8 @@ module rls_engine
 
   // Schedule
   // A continuing slot reads words 2, 3, 4, 5, 0, 1 and has P and u from step 8
-  // and w from step 10. A result can be issued four steps after its operation,
-  // the divider starts at step 19 and its quotient is read from step 32.
+  // and w from step 10. A result can be issued five steps after its operation,
+  // the divider starts at step 21 and its quotient is read from step 34.
   operation_t op_issue;
   logic       read_request;
   logic       write_request;
@@ -227,41 +228,41 @@ module rls_engine
         6'd11: op_issue = OP_PI2_IM;
         6'd12: op_issue = OP_E_RE;
         6'd13: op_issue = OP_E_IM;
-        6'd15: op_issue = OP_ALPHA;
-        6'd16: shift_inputs = 1'b1;
-        6'd17: begin
+        6'd16: op_issue = OP_ALPHA;
+        6'd17: shift_inputs = 1'b1;
+        6'd18: begin
           write_request = 1'b1;
           word = 3'd4;
         end
-        6'd18: begin
+        6'd19: begin
           write_request = 1'b1;
           word = 3'd5;
         end
-        6'd19: divider_start = 1'b1;
-        6'd32: op_issue = OP_K1;
-        6'd33: op_issue = OP_K2;
-        6'd36: op_issue = OP_W1;
-        6'd37: op_issue = OP_W2;
-        6'd38: op_issue = OP_T_DIAGONAL;
-        6'd39: op_issue = OP_T12;
-        6'd40: begin
+        6'd21: divider_start = 1'b1;
+        6'd34: op_issue = OP_K1;
+        6'd35: op_issue = OP_K2;
+        6'd39: op_issue = OP_W1;
+        6'd40: op_issue = OP_W2;
+        6'd41: op_issue = OP_T_DIAGONAL;
+        6'd42: op_issue = OP_T12;
+        6'd44: begin
           write_request = 1'b1;
           word = 3'd0;
         end
-        6'd41: begin
+        6'd45: begin
           op_issue = OP_PRED_RE;
           write_request = 1'b1;
           word = 3'd1;
         end
-        6'd42: op_issue = OP_PRED_IM;
-        6'd43: op_issue = OP_P_DIAGONAL;
-        6'd44: op_issue = OP_P12;
-        6'd46: emit_load = 1'b1;
-        6'd47: begin
+        6'd46: op_issue = OP_PRED_IM;
+        6'd47: op_issue = OP_P_DIAGONAL;
+        6'd48: op_issue = OP_P12;
+        6'd51: emit_load = 1'b1;
+        6'd52: begin
           write_request = 1'b1;
           word = 3'd2;
         end
-        6'd48: begin
+        6'd53: begin
           write_request = 1'b1;
           word = 3'd3;
         end
@@ -471,17 +472,20 @@ module rls_engine
 
   // Operation pipeline
   operation_t op_multiply;
+  operation_t op_combine;
   operation_t op_accumulate;
   operation_t op_round;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       op_multiply <= OP_NONE;
+      op_combine <= OP_NONE;
       op_accumulate <= OP_NONE;
       op_round <= OP_NONE;
     end else begin
       op_multiply <= op_issue;
-      op_accumulate <= op_multiply;
+      op_combine <= op_multiply;
+      op_accumulate <= op_combine;
       op_round <= op_accumulate;
     end
   end
@@ -501,17 +505,34 @@ module rls_engine
     operand_const_b <= select_const_b;
   end
 
-  // Multiply
+  // Partial products
+  // A whole 24x24 product does not fit one cycle at the slow corner, so the
+  // y operand is split at bit 12 and the two halves are added in the next stage.
+  logic signed [35:0] partial_low [4];
+  logic signed [35:0] partial_high [4];
+  logic signed [23:0] partial_const_a;
+  logic signed [23:0] partial_const_b;
+
+  always_ff @(posedge gated_clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      partial_low[lane] <= operand_x[lane] * $signed({1'b0, operand_y[lane][11:0]});
+      partial_high[lane] <= operand_x[lane] * $signed(operand_y[lane][23:12]);
+    end
+    partial_const_a <= operand_const_a;
+    partial_const_b <= operand_const_b;
+  end
+
+  // Combine halves
   logic signed [47:0] product [4];
   logic signed [23:0] product_const_a;
   logic signed [23:0] product_const_b;
 
   always_ff @(posedge gated_clk) begin
     for (int lane = 0; lane < 4; lane++) begin
-      product[lane] <= operand_x[lane] * operand_y[lane];
+      product[lane] <= (48'(partial_high[lane]) <<< 12) + 48'(partial_low[lane]);
     end
-    product_const_a <= operand_const_a;
-    product_const_b <= operand_const_b;
+    product_const_a <= partial_const_a;
+    product_const_b <= partial_const_b;
   end
 
   // Accumulate
