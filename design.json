@@ -80,7 +80,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/hamal_cht.sdc"
+      "constraints/flow.sdc"
     ]
   },
   "goal": {

@@ -1,0 +1,53 @@
+# Hamal-CHT build
+
+# The flow's variable dump is read with bash, whose export tolerates the few names it cannot take.
+SHELL = /bin/bash
+
+FLOW_WORK = $(CURDIR)/build/flow
+ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK)
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/hamal_cht/base
+FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/hamal_cht/base
+FLOW_VARS = $(FLOW_WORK)/objects/ihp-sg13g2/hamal_cht/base/vars.sh
+CHECK = openroad -exit -no_init -threads 8
+
+.PHONY: synth floorplan place ci-flow cases model-check test function early ci
+
+# Physical flow
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+place:
+	$(ORFS) place
+
+# Flow check for every landing, through global placement
+ci-flow:
+	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(ORFS) vars
+	. $(FLOW_VARS) 2>/dev/null; PLACED_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb $(CHECK) flow/check_setup.tcl
+	FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb PLACED_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb \
+	  $(CHECK) flow/check_floorplan.tcl
+
+# Reference model and the cases it generates
+cases:
+	python3 model/gen_cases.py
+
+model-check:
+	python3 model/check_model.py
+	for case in tests/cases/*.in; do python3 model/hamal_model.py $$case --check $${case%.in}.exp || exit 1; done
+
+# Sign-off on the RTL
+test:
+	signoff run signoff/hamal_cht.toml --only lock,design,bench --out build/signoff/test -j 8
+
+function:
+	signoff run signoff/hamal_cht.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j 8
+
+# Constraints on the database placed by ci-flow
+early: ci-flow
+	signoff run signoff/hamal_cht.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff/early -j 8
+
+# Landing check
+ci: model-check function early
