@@ -214,7 +214,7 @@ def check_end_to_end():
 
         good = Path(folder) / "small.exp"
         good.write_text("# model output\n" + "\n".join(lines) + "\n")
-        run = subprocess.run([sys.executable, str(MODEL), str(stimulus), "--check", str(good)],
+        run = subprocess.run([sys.executable, str(MODEL), str(stimulus), "--taps", "16", "--check", str(good)],
                              capture_output=True, text=True)
         check("model passes its own expected file", run.returncode, 0)
 
@@ -225,7 +225,7 @@ def check_end_to_end():
         wrong[1] = " ".join(fields)
         bad = Path(folder) / "bad.exp"
         bad.write_text("\n".join(wrong) + "\n")
-        run = subprocess.run([sys.executable, str(MODEL), str(stimulus), "--check", str(bad)],
+        run = subprocess.run([sys.executable, str(MODEL), str(stimulus), "--taps", "16", "--check", str(bad)],
                              capture_output=True, text=True)
         print("      negative test, deliberately wrong y0_i in body 0 slot 0:")
         for line in run.stdout.splitlines():
