@@ -3,7 +3,7 @@ First synthesis and the choice of TAPS
 
 The whole block was synthesized with the project flow (``make synth``,
 ORFS with ``ABC_AREA = 1``, ``SYNTH_ARGS = -noabc``, slow-corner Liberty) at
-commit d09d269 with ``TAPS`` = 16, and again with ``TAPS`` = 12 as flow
+commit 4897e8e with ``TAPS`` = 16, and again with ``TAPS`` = 12 as flow
 variant ``taps12``. Counts are from ``synth_stat.txt``. Logic cells leave
 out buffers and ties, which ABC's buffering adds and the floorplan removes
 (``REMOVE_ABC_BUFFERS``).

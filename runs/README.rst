@@ -1,0 +1,19 @@
+Runs
+====
+
+Each row is one flow run that decided something. Timing is at the slow
+corner with 5% derates for setup and at the fast corner for hold, with
+ideal clocks until a clock tree exists. Records give the cause and the fix.
+
+============ ========= ======== ========== ========= ========= ======== ====== ============== ================================
+Run          Commit    Stage    WNS ns     TNS ns    Hold ns   Overflow DRC    Area um2       Record
+============ ========= ======== ========== ========= ========= ======== ====== ============== ================================
+synth16      4897e8e   synth    n/a        n/a       n/a       n/a      n/a    1,127,375      synth_taps.rst (TAPS = 16)
+synth12      5464e42   synth    n/a        n/a       n/a       n/a      n/a    1,069,301      synth_taps.rst (TAPS = 12)
+place0       4897e8e   place    -0.66      -9.47     n/a       n/a      n/a    n/a            place_first.rst
+place1       8e68d50   place    +0.01      0.00      -0.70     n/a      n/a    2,160,562      place_first.rst
+============ ========= ======== ========== ========= ========= ======== ====== ============== ================================
+
+Area is the logic cell area for synthesis (buffers and ties aside) and
+the design area with the SRAMs for placement. Overflow and DRC need global
+and detailed routing, which have not run yet.
