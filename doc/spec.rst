@@ -482,6 +482,16 @@ selector, RLS and divider, trajectory, egress), so the input pins on the
 west edge meet the ingress and the output pins on the east edge meet the
 egress. APB, scan and BIST pins are on the south edge.
 
+The core follows from the synthesized netlist of the floorplan step
+(place1 in the run records): 1,035,583 um2 of cells without ABC's
+buffers, times 1.12 for the scan flops, plus 74,652 um2 of tie cells (one
+for every tied pin, mostly the scan flops' unused reset pins) and
+843,693 um2 of SRAM, over 0.54 gives 3.85 mm2. At 1.5:1 on the site and
+row grid that is a core of 2402.88 x 1602.72 um and a die of
+2423.04 x 1625.40 um. The west stack is 191.34 + 160 + 191.34 + 16.6 +
+191.34 um high, so the compute band below it keeps about 850 um, and the
+column between the stacks is 2402.88 - 2 x 784.48 = 834 um wide.
+
 Channels between macros get placement blockages, and the gap between the
 backs of u_cir and u_ring2 (and u_hist and u_ring3) gets a hard blockage.
 
