@@ -10,7 +10,7 @@ FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/hamal_cht/base
 FLOW_VARS = $(FLOW_WORK)/objects/ihp-sg13g2/hamal_cht/base/vars.sh
 CHECK = openroad -exit -no_init -threads 8
 
-.PHONY: synth floorplan place ci-flow cases model-check test function early ci
+.PHONY: synth floorplan place cts check-clock ci-flow cases model-check test function early ci reset-xprop
 
 # Physical flow
 synth:
@@ -21,6 +21,15 @@ floorplan:
 
 place:
 	$(ORFS) place
+
+cts:
+	$(ORFS) cts
+
+# Insertion delay and skew of clk, one corner a session
+check-clock:
+	status=0; for corner in slow fast; do \
+	  CHECK_CORNER=$$corner CTS_ODB=$(FLOW_RESULTS)/4_cts.odb $(CHECK) flow/check_clock.tcl || status=1; \
+	done; exit $$status
 
 # Flow check for every landing, through global placement
 ci-flow:
@@ -51,3 +60,7 @@ early: ci-flow
 
 # Landing check
 ci: model-check function early
+
+# Four-state reset check on Icarus
+reset-xprop:
+	tests/reset_xprop/run.sh

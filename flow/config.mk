@@ -62,3 +62,14 @@ export GPL_ROUTABILITY_DRIVEN = 1
 
 # Scan
 export SCAN_CHAINS = 8
+
+# Clock tree
+# Liberty's fanout limit of 8 binds the clock nets too, at the leaves and along the trunk.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 200
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+# The flow drops SDC_FILE before the clock tree step, so the hook reads the constraints under its own name.
+export CTS_SDC_FILE = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 0.05

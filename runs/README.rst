@@ -12,6 +12,7 @@ synth16      4897e8e   synth    n/a        n/a       n/a       n/a      n/a    1
 synth12      5464e42   synth    n/a        n/a       n/a       n/a      n/a    1,069,301      synth_taps.rst (TAPS = 12)
 place0       4897e8e   place    -0.66      -9.47     n/a       n/a      n/a    n/a            place_first.rst
 place1       8e68d50   place    +0.01      0.00      -0.70     n/a      n/a    2,160,562      place_first.rst
+cts1         8e68d50   cts      -0.19      -2.58     +0.05     n/a      n/a    2,287,124      cts_first.rst
 ============ ========= ======== ========== ========= ========= ======== ====== ============== ================================
 
 Area is the logic cell area for synthesis (buffers and ties aside) and

@@ -11,9 +11,10 @@ memory and the RLS history).
 
 ![Placed block](runs/place_small.png)
 
-The block is **not signed off**. The flow ends at detailed placement; the
-clock tree, routing and GDS are the next work, and every check that needs
-them stands open in `signoff/pending`.
+The block is **not signed off**. The flow reaches the clock tree, whose
+insertion delay is still over its cap at the slow corner; routing and GDS
+are the next work, and every check that needs them stands open in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -21,12 +22,14 @@ them stands open in `signoff/pending`.
 |---|---|---|---|
 | clk, slow corner setup | 8.33 ns, 5% OCV, 0.25 ns uncertainty | WNS +0.01 ns at placement, ideal clocks | runs/place_first.rst (place1), 8e68d50 |
 | divider loop | meets 120 MHz, no exception | +1.73 ns slack at placement | runs/place_first.rst (place1), 8e68d50 |
-| hold, slow and fast | 50 ps uncertainty | -0.70 ns (fast) at placement, before hold repair | runs/place_first.rst (place1), 8e68d50 |
+| hold, slow and fast | 50 ps uncertainty | +0.05 ns (fast) after the tree and hold repair, placement parasitics | runs/cts_first.rst (cts1), 8e68d50 |
 | sustained workload, one set per beat count | `set_cycles - set_beats` = 0 | 7 - 7 = 0 | bench workload, 48dd425 |
 | beats a set | 7 to 13 | 7 (TAPS = 12) | bench workload, 48dd425 |
 | input stall | 0 cycles | 0 | bench workload, 48dd425 |
 | ring deadline, PN945 | 1,400 symbol periods | 897 | bench workload, 48dd425 |
-| clk insertion delay, skew | 2.7 ns, 0.6 ns, both corners | not measured, no clock tree yet | |
+| clk insertion delay | 2.7 ns, both corners | 3.29 ns slow (fails), 1.82 ns fast, placement parasitics | runs/cts_first.rst (cts1), 8e68d50 |
+| clk skew | 0.6 ns, both corners | 0.495 ns slow, 0.415 ns fast, placement parasitics | runs/cts_first.rst (cts1), 8e68d50 |
+| clk setup after the tree | 8.33 ns | WNS -0.19 ns, TNS -2.58 ns (SRAM read paths) | runs/cts_first.rst (cts1), 8e68d50 |
 | outline | 1.5:1, 54% starting utilization | 2423.04 x 1625.40 um (1.49:1), 54.2% | runs/place_first.rst (place1), 8e68d50 |
 | scan | 8 chains within 10% | 8 chains of 1,137 to 1,138 flops | runs/place_first.rst (place1), 8e68d50 |
 | static IR drop | 3% per rail | not measured | |
@@ -40,11 +43,11 @@ constraints by mode and the early sign-off of them on the placed database.
 The bench, coverage and mutant figures are from `make ci` on a clean
 checkout of 48dd425, which took 11.5 minutes.
 
-Open: clock tree, routing, GDS, hand-off views, and every sign-off check
-that needs them; the SRAM read path, whose capture flops are not yet held at
+Open: the clock tree's insertion delay (3.29 ns against 2.7 ns) and the
+SRAM read paths after it, routing, GDS, hand-off views, and every sign-off
+check that needs them; the SRAM read path, whose capture flops are not yet held at
 the pin row (runs/place_first.rst); the scan capture timing mode (doc/design_review.rst,
-S3); the project's own checks for clock latency and skew, scan shift and
-the four-state reset simulation. Some mutants survive with no test found
+S3); the project's own scan shift simulation on the final netlist. Some mutants survive with no test found
 that shows them at the ports, and are listed as weaknesses of the bench:
 `active & need_word` in the egress (the egress queue is empty whenever the
 egress is idle), a lost reset on the RLS history read-valid flag (it
@@ -56,7 +59,7 @@ that slot's write by half a cycle in a zero-delay simulation).
 
 Tools that the project needs, all installed on the build machine:
 `signoff` (the sign-off command), OpenROAD-flow-scripts at `$FLOW_HOME`
-with OpenROAD and Yosys, Verilator, Python 3 with NumPy, and the IHP SG13G2
+with OpenROAD and Yosys, Verilator, Icarus Verilog, Python 3 with NumPy, and the IHP SG13G2
 kit at `$PDK_ROOT`.
 
 | Command | What it does |
@@ -64,7 +67,9 @@ kit at `$PDK_ROOT`.
 | `make ci` | the landing check: model self-check, bench, coverage and mutants, flow through global placement with its setup and floorplan checks, early sign-off (the test command) |
 | `make test` | the bench alone on the RTL |
 | `make cases` | regenerates `tests/cases/` from the model |
-| `make synth`, `make floorplan`, `make place` | the flow up to detailed placement, in `build/flow` |
+| `make synth`, `make floorplan`, `make place`, `make cts` | the flow up to the clock tree, in `build/flow` |
+| `make check-clock` | clk insertion delay and skew over every flop and SRAM clock pin, slow and fast |
+| `make reset-xprop` | four-state Icarus simulation: no control output unknown after reset |
 
 `build/` may be a link to a scratch folder; every result is rebuilt from
 the committed files.
