@@ -10,7 +10,7 @@ FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/hamal_cht/base
 FLOW_VARS = $(FLOW_WORK)/objects/ihp-sg13g2/hamal_cht/base/vars.sh
 CHECK = openroad -exit -no_init -threads 8
 
-.PHONY: synth floorplan place cts check-clock ci-flow cases model-check test function early ci reset-xprop
+.PHONY: synth floorplan place cts check-clock ci-flow cases model-check test function early ci reset-xprop scan-shift
 
 # Physical flow
 synth:
@@ -64,3 +64,7 @@ ci: model-check function early
 # Four-state reset check on Icarus
 reset-xprop:
 	tests/reset_xprop/run.sh
+
+# Scan shift through every chain on Icarus
+scan-shift:
+	tests/scan_shift/run.sh

@@ -31,7 +31,7 @@ are the next work, and every check that needs them stands open in
 | clk skew | 0.6 ns, both corners | 0.495 ns slow, 0.415 ns fast, placement parasitics | runs/cts_first.rst (cts1), 8e68d50 |
 | clk setup after the tree | 8.33 ns | WNS -0.19 ns, TNS -2.58 ns (SRAM read paths) | runs/cts_first.rst (cts1), 8e68d50 |
 | outline | 1.5:1, 54% starting utilization | 2423.04 x 1625.40 um (1.49:1), 54.2% | runs/place_first.rst (place1), 8e68d50 |
-| scan | 8 chains within 10% | 8 chains of 1,137 to 1,138 flops | runs/place_first.rst (place1), 8e68d50 |
+| scan | 8 chains within 10% | 8 chains of 1,137 to 1,138 flops, all shift correctly (make scan-shift) | runs/place_first.rst (place1), 8e68d50 |
 | static IR drop | 3% per rail | not measured | |
 | size (estimate) | about 31,000 cells | 74,234 logic cells, 9,101 flops | runs/place_first.rst (place1), 8e68d50 |
 | SRAM macro area | at least 843,000 um2 | 843,692 um2 from the macros' LEFs, not yet read by sign-off | |
@@ -47,7 +47,8 @@ Open: the clock tree's insertion delay (3.29 ns against 2.7 ns) and the
 SRAM read paths after it, routing, GDS, hand-off views, and every sign-off
 check that needs them; the SRAM read path, whose capture flops are not yet held at
 the pin row (runs/place_first.rst); the scan capture timing mode (doc/design_review.rst,
-S3); the project's own scan shift simulation on the final netlist. Some mutants survive with no test found
+S3); the scan shift simulation on the final netlist (it passes on the
+placed and clock-tree databases). Some mutants survive with no test found
 that shows them at the ports, and are listed as weaknesses of the bench:
 `active & need_word` in the egress (the egress queue is empty whenever the
 egress is idle), a lost reset on the RLS history read-valid flag (it
@@ -70,6 +71,7 @@ kit at `$PDK_ROOT`.
 | `make synth`, `make floorplan`, `make place`, `make cts` | the flow up to the clock tree, in `build/flow` |
 | `make check-clock` | clk insertion delay and skew over every flop and SRAM clock pin, slow and fast |
 | `make reset-xprop` | four-state Icarus simulation: no control output unknown after reset |
+| `make scan-shift` | shift simulation through all eight chains of a database (`SCAN_ODB`) |
 
 `build/` may be a link to a scratch folder; every result is rebuilt from
 the committed files.
