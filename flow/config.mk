@@ -64,10 +64,14 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export SCAN_CHAINS = 8
 
 # Clock tree
-# Liberty's fanout limit of 8 binds the clock nets too, at the leaves and along the trunk.
-export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 200
+# CTS_ARGS replaces the flow's own flags, so they are repeated here. Liberty's fanout limit of 8
+# binds the clock nets too, at the leaves and along the trunk. Macro clusters of at most 200 um
+# give the clock gates leaf buffers near them instead of one net across the die.
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+                  -macro_clustering_size 4 -macro_clustering_max_diameter 200 \
+                  -distance_between_buffers 300
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # The flow drops SDC_FILE before the clock tree step, so the hook reads the constraints under its own name.

@@ -13,6 +13,7 @@ synth12      5464e42   synth    n/a        n/a       n/a       n/a      n/a    1
 place0       4897e8e   place    -0.66      -9.47     n/a       n/a      n/a    n/a            place_first.rst
 place1       8e68d50   place    +0.01      0.00      -0.70     n/a      n/a    2,160,562      place_first.rst
 cts1         8e68d50   cts      -0.19      -2.58     +0.05     n/a      n/a    2,287,124      cts_first.rst
+cts2         8e68d50   cts      0.00       0.00      +0.05     n/a      n/a    2,281,131      cts_second.rst
 ============ ========= ======== ========== ========= ========= ======== ====== ============== ================================
 
 Area is the logic cell area for synthesis (buffers and ties aside) and

@@ -11,10 +11,10 @@ memory and the RLS history).
 
 ![Placed block](runs/place_small.png)
 
-The block is **not signed off**. The flow reaches the clock tree, whose
-insertion delay is still over its cap at the slow corner; routing and GDS
-are the next work, and every check that needs them stands open in
-`signoff/pending`.
+The block is **not signed off**. The flow reaches the clock tree, which
+meets its latency and skew caps and setup with placement parasitics;
+routing and GDS are the next work, and every check that needs them stands
+open in `signoff/pending`.
 
 ## Targets and results
 
@@ -22,14 +22,14 @@ are the next work, and every check that needs them stands open in
 |---|---|---|---|
 | clk, slow corner setup | 8.33 ns, 5% OCV, 0.25 ns uncertainty | WNS +0.01 ns at placement, ideal clocks | runs/place_first.rst (place1), 8e68d50 |
 | divider loop | meets 120 MHz, no exception | +1.73 ns slack at placement | runs/place_first.rst (place1), 8e68d50 |
-| hold, slow and fast | 50 ps uncertainty | +0.05 ns (fast) after the tree and hold repair, placement parasitics | runs/cts_first.rst (cts1), 8e68d50 |
+| hold, slow and fast | 50 ps uncertainty | +0.05 ns (fast) after the tree and hold repair, placement parasitics | runs/cts_second.rst (cts2), 8e68d50 |
 | sustained workload, one set per beat count | `set_cycles - set_beats` = 0 | 7 - 7 = 0 | bench workload, 48dd425 |
 | beats a set | 7 to 13 | 7 (TAPS = 12) | bench workload, 48dd425 |
 | input stall | 0 cycles | 0 | bench workload, 48dd425 |
 | ring deadline, PN945 | 1,400 symbol periods | 897 | bench workload, 48dd425 |
-| clk insertion delay | 2.7 ns, both corners | 3.29 ns slow (fails), 1.82 ns fast, placement parasitics | runs/cts_first.rst (cts1), 8e68d50 |
-| clk skew | 0.6 ns, both corners | 0.495 ns slow, 0.415 ns fast, placement parasitics | runs/cts_first.rst (cts1), 8e68d50 |
-| clk setup after the tree | 8.33 ns | WNS -0.19 ns, TNS -2.58 ns (SRAM read paths) | runs/cts_first.rst (cts1), 8e68d50 |
+| clk insertion delay | 2.7 ns, both corners | 2.581 ns slow, 1.520 ns fast (late arrival), placement parasitics | runs/cts_second.rst (cts2), 8e68d50 |
+| clk skew | 0.6 ns, both corners | 0.434 ns slow, 0.347 ns fast, placement parasitics | runs/cts_second.rst (cts2), 8e68d50 |
+| clk setup after the tree | 8.33 ns | WNS 0.00 ns, TNS 0 (SRAM read paths at zero), placement parasitics | runs/cts_second.rst (cts2), 8e68d50 |
 | outline | 1.5:1, 54% starting utilization | 2423.04 x 1625.40 um (1.49:1), 54.2% | runs/place_first.rst (place1), 8e68d50 |
 | scan | 8 chains within 10% | 8 chains of 1,137 to 1,138 flops, all shift correctly (make scan-shift) | runs/place_first.rst (place1), 8e68d50 |
 | static IR drop | 3% per rail | not measured | |
@@ -43,8 +43,8 @@ constraints by mode and the early sign-off of them on the placed database.
 The bench, coverage and mutant figures are from `make ci` on a clean
 checkout of 48dd425, which took 11.5 minutes.
 
-Open: the clock tree's insertion delay (3.29 ns against 2.7 ns) and the
-SRAM read paths after it, routing, GDS, hand-off views, and every sign-off
+Open: the SRAM read paths, which meet setup after the tree with no margin,
+routing, GDS, hand-off views, and every sign-off
 check that needs them; the SRAM read path, whose capture flops are not yet held at
 the pin row (runs/place_first.rst); the scan capture timing mode (doc/design_review.rst,
 S3); the scan shift simulation on the final netlist (it passes on the
