@@ -14,8 +14,9 @@ place0       4897e8e   place    -0.66      -9.47     n/a       n/a      n/a    n
 place1       8e68d50   place    +0.01      0.00      -0.70     n/a      n/a    2,160,562      place_first.rst
 cts1         8e68d50   cts      -0.19      -2.58     +0.05     n/a      n/a    2,287,124      cts_first.rst
 cts2         8e68d50   cts      0.00       0.00      +0.05     n/a      n/a    2,281,131      cts_second.rst
+grt1         f17314b   grt      -0.15      -1.28     -0.05     0        n/a    n/a            grt_first.rst
 ============ ========= ======== ========== ========= ========= ======== ====== ============== ================================
 
 Area is the logic cell area for synthesis (buffers and ties aside) and
-the design area with the SRAMs for placement. Overflow and DRC need global
-and detailed routing, which have not run yet.
+the design area with the SRAMs for placement. DRC needs detailed routing,
+which has not run yet.

@@ -34,6 +34,7 @@ open in `signoff/pending`.
 | scan | 8 chains within 10% | 8 chains of 1,137 to 1,138 flops, all shift correctly (make scan-shift) | runs/place_first.rst (place1), 8e68d50 |
 | static IR drop | 3% per rail | not measured | |
 | size (estimate) | about 31,000 cells | 74,234 logic cells, 9,101 flops | runs/place_first.rst (place1), 8e68d50 |
+| global route | no overflow | 0 overflow on Metal2 to Metal5; setup -0.15 ns on the tracker reset, hold -0.05 ns | runs/grt_first.rst (grt1), f17314b |
 | SRAM macro area | at least 843,000 um2 | 843,692 um2 from the macros' LEFs, not yet read by sign-off | |
 
 Closed: the specification, reference model and vectors, the whole RTL, the
@@ -43,8 +44,9 @@ constraints by mode and the early sign-off of them on the placed database.
 The bench, coverage and mutant figures are from `make ci` on a clean
 checkout of 48dd425, which took 11.5 minutes.
 
-Open: the SRAM read paths, which meet setup after the tree with no margin,
-routing, GDS, hand-off views, and every sign-off
+Open: the tracker reset's fanout, which misses setup by 0.15 ns after
+global routing; the SRAM read paths, which meet setup after the tree with
+no margin; detailed routing, GDS, hand-off views, and every sign-off
 check that needs them; the SRAM read path, whose capture flops are not yet held at
 the pin row (runs/place_first.rst); the scan capture timing mode (doc/design_review.rst,
 S3); the scan shift simulation on the final netlist (it passes on the
