@@ -10,7 +10,8 @@ FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/hamal_cht/base
 FLOW_VARS = $(FLOW_WORK)/objects/ihp-sg13g2/hamal_cht/base/vars.sh
 CHECK = openroad -exit -no_init -threads 8
 
-.PHONY: synth floorplan place cts check-clock ci-flow cases model-check test function early ci reset-xprop scan-shift
+.PHONY: synth floorplan place cts route final views check-clock check-clock-final check-floorplan ci-flow cases model-check test function \
+  early ci reset-xprop scan-shift signoff
 
 # Physical flow
 synth:
@@ -25,11 +26,43 @@ place:
 cts:
 	$(ORFS) cts
 
-# Insertion delay and skew of clk, one corner a session
+route:
+	$(ORFS) route
+
+# Density fill, final report with extraction, netlist and GDS
+final:
+	$(ORFS) finish
+
+# Hand-off views: GDS, abstract, Liberty for each corner in a session of its own, netlist, SPEF, SDC
+VIEW_DIR = $(CURDIR)/build/views
+views: final
+	mkdir -p $(VIEW_DIR)
+	for corner in slow fast; do \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) RESULTS=$(FLOW_RESULTS) $(CHECK) flow/views.tcl || exit 1; \
+	done
+	VIEW_DIR=$(VIEW_DIR) RESULTS=$(FLOW_RESULTS) $(CHECK) flow/views_sdc.tcl
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEW_DIR)/hamal_cht.gds
+	cp $(FLOW_RESULTS)/6_final.v $(VIEW_DIR)/hamal_cht.v
+	cp $(FLOW_RESULTS)/6_final.spef $(VIEW_DIR)/hamal_cht.spef
+
+# Insertion delay and skew of clk, one corner a session. On the routed block the sign-off run's
+# extraction is read, and the report is handed over for balancing at the top.
+SIGNOFF_OUT = build/signoff/hamal_cht
 check-clock:
 	status=0; for corner in slow fast; do \
 	  CHECK_CORNER=$$corner CTS_ODB=$(FLOW_RESULTS)/4_cts.odb $(CHECK) flow/check_clock.tcl || status=1; \
 	done; exit $$status
+
+check-clock-final:
+	mkdir -p $(VIEW_DIR)
+	status=0; for corner in slow fast; do \
+	  CHECK_CORNER=$$corner CTS_ODB=$(FLOW_RESULTS)/6_final.odb CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef \
+	    $(CHECK) flow/check_clock.tcl || status=1; \
+	done | tee $(VIEW_DIR)/clock_latency.txt; exit $${PIPESTATUS[0]}
+
+# Floorplan and scan targets on the final database
+check-floorplan:
+	FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb PLACED_ODB=$(FLOW_RESULTS)/6_final.odb $(CHECK) flow/check_floorplan.tcl
 
 # Flow check for every landing, through global placement
 ci-flow:
@@ -68,3 +101,14 @@ reset-xprop:
 # Scan shift through every chain on Icarus
 scan-shift:
 	tests/scan_shift/run.sh
+
+# Whole sign-off from a clean checkout: the block to GDS and its views, every sign-off group, then
+# the project's own checks. Every part runs, and the target fails if any of them failed.
+signoff: views
+	status=0; \
+	signoff run signoff/hamal_cht.toml --out $(SIGNOFF_OUT) -j 8 --record || status=1; \
+	$(MAKE) check-clock-final || status=1; \
+	SCAN_ODB=$(FLOW_RESULTS)/6_final.odb $(MAKE) scan-shift || status=1; \
+	$(MAKE) reset-xprop || status=1; \
+	$(MAKE) check-floorplan || status=1; \
+	exit $$status

@@ -47,9 +47,9 @@ S1   high     The last lag (511 for PN945, 255 for PN420) meets the          Lag
 S2   high     ``preset_n`` alone while a copy is open can let the tracker    The APB holding register is never reset, so a capture always   reset_apb (``preset_n`` in
               capture a mix of old and reset bits, and the tracker keeps     sees stable data. The APB side sends the defaults after its     each cycle of a copy)
               old values while APB reads return defaults.                    own reset ends.
-S3   medium   In scan capture (``test_mode`` 1, ``scan_en`` 0) the pclk      Open: a capture timing mode (all flops on ``clk`` at 40 ns,     not yet run
-              registers run on ``clk`` and their crossings become            no asynchronous groups) with hold checked at both corners
-              same-clock paths whose hold no mode checks.                    joins sign-off with the clock tree.
+S3   medium   In scan capture (``test_mode`` 1, ``scan_en`` 0) the pclk      A capture timing mode (all flops on ``clk`` at 40 ns, no        sign-off mode ``capture``
+              registers run on ``clk`` and their crossings become            asynchronous groups), timed for setup and hold at both         on the routed block
+              same-clock paths whose hold no mode checks.                    corners.
 S4   medium   After ``rst_n`` the first frame can start before the           ``s_axis_tready`` stays low until the first configuration      reset_clk, bist
               configuration copy has arrived, so it runs on defaults.        copy is in the tracker's shadow register.
 S5   medium   BIST writes whole words, so a stuck CIR write-mask bit         ``bist_sel`` 6 and 7 write only the lower or upper half of     bist

@@ -373,6 +373,11 @@ other through another two-flop synchronizer. While ``bist_en`` is high the
 functional clk logic (all but the SRAM wrappers and ``bist_mux``) is held in
 reset as well, and it leaves BIST as it leaves ``rst_n``.
 
+The tracker reset (the synchronized ``rst_n`` or BIST) reaches about 8,000
+flops, so each unit takes it through a register of its own, placed among its
+loads. The tracker therefore enters and leaves reset one clk cycle after the
+synchronizer's output, every unit in the same cycle.
+
 Minimum reset lengths: ``rst_n`` low for 8 clk cycles, ``preset_n`` low for
 4 pclk cycles. Eight clk cycles (66.6 ns) also cover three pclk periods, so
 the APB side sees every clk reset, and the clock gates get the edge that
@@ -412,7 +417,13 @@ Mode      Case analysis                        Clocks
 ========= ==================================== ==============================
 func      test_mode = 0, scan_en = 0           clk 8.33 ns, pclk 20 ns
 shift     test_mode = 1, scan_en = 1           clk 40 ns
+capture   test_mode = 1, scan_en = 0           clk 40 ns
 ========= ==================================== ==============================
+
+Capture runs on the tester's shift clock. In it the APB registers run on
+``clk`` as in shift, so the paths between the two halves of the
+configuration crossing become ordinary clk paths, and their setup and hold
+are checked in this mode at both corners.
 
 Scan
 ----

@@ -32,13 +32,24 @@ if {![file exists $::env(CTS_ODB)]} {
 read_db $::env(CTS_ODB)
 
 # Parasitics
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-if {[grt::have_routes]} {
-  set parasitics global_routing
+# A routed block is measured with the sign-off run's extraction for the corner. Before routing the
+# wires are estimated.
+if {[info exists ::env(CHECK_SPEF)]} {
+  if {![file exists $::env(CHECK_SPEF)]} {
+    result "$corner parasitics" 0 "no $::env(CHECK_SPEF)"
+    exit 1
+  }
+  read_spef $::env(CHECK_SPEF)
+  set parasitics [file tail $::env(CHECK_SPEF)]
 } else {
-  set parasitics placement
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  if {[grt::have_routes]} {
+    set parasitics global_routing
+  } else {
+    set parasitics placement
+  }
+  estimate_parasitics -$parasitics
 }
-estimate_parasitics -$parasitics
 
 # Functional constraints, propagated clocks
 set ::clock_tree_built 1

@@ -53,7 +53,7 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/io_placement.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_connect.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/capture_place.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/repair_timing.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/global_connect.tcl
 export PLACE_DENSITY = 0.62
@@ -77,3 +77,8 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # The flow drops SDC_FILE before the clock tree step, so the hook reads the constraints under its own name.
 export CTS_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.05
+
+# Routing and fill
+# Decap cells are left out of the fill: the supply is checked for static drop only, and the
+# fill cells alone keep the rows continuous.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

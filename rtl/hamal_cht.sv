@@ -49,6 +49,14 @@ module hamal_cht
   logic apb_reset;
   logic bist_active;
   logic tracker_reset;
+  logic cfg_reset;
+  logic ingress_reset;
+  logic ring_reset;
+  logic corr_reset;
+  logic egress_reset;
+  logic select_reset;
+  logic rls_reset;
+  logic traj_reset;
 
   // configuration and status
   logic        cfg_ready;
@@ -190,6 +198,18 @@ module hamal_cht
 
   assign tracker_reset = clk_reset | bist_active;
 
+  // The tracker reset reaches about 8,000 flops. Each unit takes it through a register of its
+  // own, placed among its loads, so the tree never crosses the die in one cycle. The keep
+  // attribute stops synthesis from merging the copies back into one flop.
+  (* keep *) always_ff @(posedge clk) cfg_reset <= tracker_reset;
+  (* keep *) always_ff @(posedge clk) ingress_reset <= tracker_reset;
+  (* keep *) always_ff @(posedge clk) ring_reset <= tracker_reset;
+  (* keep *) always_ff @(posedge clk) corr_reset <= tracker_reset;
+  (* keep *) always_ff @(posedge clk) egress_reset <= tracker_reset;
+  (* keep *) always_ff @(posedge clk) select_reset <= tracker_reset;
+  (* keep *) always_ff @(posedge clk) rls_reset <= tracker_reset;
+  (* keep *) always_ff @(posedge clk) traj_reset <= tracker_reset;
+
   assign scan_out = 8'd0;
 
   // APB side
@@ -214,7 +234,7 @@ module hamal_cht
 
   cfg_sync u_cfg_sync (
     .clk              (clk),
-    .rst              (tracker_reset),
+    .rst              (cfg_reset),
     .pclk             (apb_clock),
     .preset           (apb_reset),
     .mode_hold        (mode_hold),
@@ -237,7 +257,7 @@ module hamal_cht
   // front end
   axis_ingress u_ingress (
     .clk                 (clk),
-    .rst                 (tracker_reset),
+    .rst                 (ingress_reset),
     .cfg_ready           (cfg_ready),
     .s_axis_tdata        (s_axis_tdata),
     .s_axis_tuser        (s_axis_tuser),
@@ -262,7 +282,7 @@ module hamal_cht
 
   ring_ctrl u_ring_ctrl (
     .clk               (clk),
-    .rst               (tracker_reset),
+    .rst               (ring_reset),
     .write_valid       (write_valid),
     .write_word        (write_word),
     .write_data        (write_data),
@@ -297,7 +317,7 @@ module hamal_cht
 
   corr_array u_corr (
     .clk                 (clk),
-    .rst                 (tracker_reset),
+    .rst                 (corr_reset),
     .test_en             (scan_en),
     .frame_load          (frame_load),
     .frame_word          (frame_word),
@@ -324,7 +344,7 @@ module hamal_cht
 
   axis_egress u_egress (
     .clk               (clk),
-    .rst               (tracker_reset),
+    .rst               (egress_reset),
     .body_wait         (body_wait),
     .body_word         (body_word),
     .body_frame        (body_frame),
@@ -354,7 +374,7 @@ module hamal_cht
   // back end
   tap_select u_select (
     .clk          (clk),
-    .rst          (tracker_reset),
+    .rst          (select_reset),
     .hdr_start    (hdr_start),
     .hdr_pn945    (hdr_pn945),
     .hdr_half     (hdr_half),
@@ -390,7 +410,7 @@ module hamal_cht
 
   rls_engine u_rls (
     .clk        (clk),
-    .rst        (tracker_reset),
+    .rst        (rls_reset),
     .test_en    (scan_en),
     .cfg_m      (cfg_m),
     .slot_valid (slot_valid),
@@ -421,7 +441,7 @@ module hamal_cht
 
   traj_gen u_traj (
     .clk        (clk),
-    .rst        (tracker_reset),
+    .rst        (traj_reset),
     .test_en    (scan_en),
     .cfg_hold   (cfg_hold),
     .traj_clear (traj_clear),
