@@ -104,8 +104,9 @@ scan-shift:
 
 # Whole sign-off from a clean checkout: the block to GDS and its views, every sign-off group, then
 # the project's own checks. Every part runs, and the target fails if any of them failed.
-signoff: views
+signoff: final
 	status=0; \
+	$(MAKE) views || status=1; \
 	signoff run signoff/hamal_cht.toml --out $(SIGNOFF_OUT) -j 8 --record || status=1; \
 	$(MAKE) check-clock-final || status=1; \
 	SCAN_ODB=$(FLOW_RESULTS)/6_final.odb $(MAKE) scan-shift || status=1; \

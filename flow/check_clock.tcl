@@ -133,6 +133,23 @@ foreach pin [get_pins -of_objects $srams -filter "name == A_CLK"] {
 puts "$corner SRAM latency: [join $sram_latencies {, }]"
 puts [format "%s skew: %.3f ns, parasitics from %s" $corner $skew $parasitics]
 
+# Hold at the SRAM inputs, reported for the hand-off (sign-off's slack check judges it)
+set hold_report {}
+foreach sram $srams {
+  set inputs [get_pins -of_objects $sram -filter "direction == input && name != A_CLK"]
+  set worst ""
+  foreach pin $inputs {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "INF" && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  if {$worst ne ""} {
+    lappend hold_report [format "%s %.3f" [lindex [split [get_full_name $sram] .] 0] $worst]
+  }
+}
+puts "$corner SRAM input hold slack (ns): [join $hold_report {, }]"
+
 result "$corner latency" [expr {$latest <= $latency_limit * 1e-9}] \
   [format "%.3f ns late arrival at %s, limit %.1f ns" [expr {$latest * 1e9}] $latest_pin $latency_limit]
 result "$corner skew" [expr {$skew <= $skew_limit}] \
