@@ -43,6 +43,8 @@ if {[info exists ::env(CHECK_SPEF)]} {
   set parasitics [file tail $::env(CHECK_SPEF)]
 } else {
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  # Clock nets are routed on Metal4 and Metal5, as in the tree step.
+  set_wire_rc -clock -layer Metal4
   if {[grt::have_routes]} {
     set parasitics global_routing
   } else {

@@ -79,6 +79,7 @@ export CTS_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.05
 
 # Routing and fill
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 # Decap cells are left out of the fill: the supply is checked for static drop only, and the
 # fill cells alone keep the rows continuous.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
