@@ -56,7 +56,7 @@ check-clock:
 check-clock-final:
 	mkdir -p $(VIEW_DIR)
 	status=0; for corner in slow fast; do \
-	  CHECK_CORNER=$$corner CTS_ODB=$(FLOW_RESULTS)/6_final.odb CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef \
+	  CHECK_CORNER=$$corner CTS_ODB=$(FLOW_RESULTS)/6_final.odb CHECK_SPEF="$$(ls $(SIGNOFF_OUT)/parasitics/*$$corner*.spef 2>/dev/null | head -1)" \
 	    $(CHECK) flow/check_clock.tcl || status=1; \
 	done | tee $(VIEW_DIR)/clock_latency.txt; exit $${PIPESTATUS[0]}
 

@@ -82,6 +82,17 @@ modes = ["shift", "capture"]
 input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
 
+# Ports that the interface leaves unread
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tdata[10]", "s_axis_tdata[11]", "s_axis_tdata[12]", "s_axis_tdata[13]", "s_axis_tdata[14]", "s_axis_tdata[15]", "s_axis_tdata[26]", "s_axis_tdata[27]", "s_axis_tdata[28]", "s_axis_tdata[29]", "s_axis_tdata[30]", "s_axis_tdata[31]"]
+reason = "bits 15:10 and 31:26 are the sign extension of the 10-bit I and Q samples"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words, so APB addresses are word aligned"
+
 # Clock-domain crossings
 [[crossing]]
 scheme = "reset"
