@@ -19,6 +19,8 @@ set_timing_derate -late -net_delay 1.05
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
+# The cell library's fanout limit, so that the flow's repairs hold it as well.
+set_max_fanout 8 [current_design]
 
 # Port budgets count from the mean clock arrival at the registers once the tree is built.
 source /opt/signoff/sdc.tcl

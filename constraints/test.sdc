@@ -14,6 +14,8 @@ set_timing_derate -late -net_delay 1.05
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
+# The cell library's fanout limit, so that the flow's repairs hold it as well.
+set_max_fanout 8 [current_design]
 
 # Ports
 # Only the scan ports have a budget in test. The other data ports get the same 16 ns on clk, so

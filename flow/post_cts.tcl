@@ -60,6 +60,8 @@ foreach sram [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
   puts [format "%s clock from %s, %.3f ns estimated" $name $tap_net [lindex $best 1]]
 }
 
+source $::env(FLOW_DIR)/clock_fanout.tcl
+
 # The constraints are read again with the tree built, so that the port budgets count from the
 # mean clock arrival at the registers instead of the ideal clock edge.
 set ::clock_tree_built 1

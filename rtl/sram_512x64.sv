@@ -38,7 +38,9 @@ module sram_512x64 (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The ring banks share one write bus, so synthesis would merge their data registers into one set
+  // that drives all four macros. Each wrapper keeps its own, next to its macro's pins.
+  (* keep *) always_ff @(posedge clk) begin
     if (bist_en) begin
       addr_reg <= bist_addr;
       data_reg <= bist_din;
