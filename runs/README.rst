@@ -15,8 +15,12 @@ place1       8e68d50   place    +0.01      0.00      -0.70     n/a      n/a    2
 cts1         8e68d50   cts      -0.19      -2.58     +0.05     n/a      n/a    2,287,124      cts_first.rst
 cts2         8e68d50   cts      0.00       0.00      +0.05     n/a      n/a    2,281,131      cts_second.rst
 grt1         f17314b   grt      -0.15      -1.28     -0.05     0        n/a    n/a            grt_first.rst
+drt0         f17314b   route    n/a        n/a       n/a       0        0      2,299,451      drt_first.rst
+cts3a        5e7adb6   cts      0.00       0.00      0.00      n/a      n/a    n/a            cts_third.rst (3.01 ns latency)
+cts3         7922b82   cts      0.00       0.00      0.00      n/a      n/a    2,297,208      cts_third.rst
+grt2         7922b82   grt      +0.01      0.00      +0.01     0        n/a    2,308,588      cts_third.rst
 ============ ========= ======== ========== ========= ========= ======== ====== ============== ================================
 
 Area is the logic cell area for synthesis (buffers and ties aside) and
-the design area with the SRAMs for placement. DRC needs detailed routing,
-which has not run yet.
+the design area with the SRAMs from placement on. The DRC column counts the
+detailed router's own markers.

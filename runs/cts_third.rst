@@ -60,3 +60,19 @@ hold WNS, fast              0.00 ns               0.00 ns
 These figures hold only if the router keeps the clock on Metal4 and
 Metal5, so the routed block is measured again from the sign-off run's
 extraction.
+
+Global route of cts3 (grt2)
+---------------------------
+
+Global routing of cts3 (commit 7922b82, 8 threads, 26 min 30 s) kept the
+clock on the upper layers and had no overflow::
+
+  Metal2          567840        210124           37.00%             0 /  0 /  0
+  Metal3          673565        334663           49.69%             0 /  0 /  0
+  Metal4          569445         48655            8.54%             0 /  0 /  0
+  Metal5          662615        124916           18.85%             0 /  0 /  0
+
+Setup at the slow corner read -0.585 ns before the flow's repair
+(``u_traj.step_i[0][222]``) and +0.011 ns after it, and hold +0.014 ns
+after a repair that started at -0.433 ns on ``u_ring2.u_macro/A_ADDR[4]``.
+The tracker reset no longer appears among the worst paths.
