@@ -1,5 +1,7 @@
 # Timing repair after the clock tree
 
+source $::env(FLOW_DIR)/clock_fanout.tcl
+
 # SRAM clock buffers
 # pre_cts.tcl took the SRAM clock pins off the clock. Each SRAM now gets its own buffer, placed at
 # the register-tree net that it hangs on, so that the long wire to the macro loads only that
@@ -59,8 +61,6 @@ foreach sram [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
   $buffer setPlacementStatus PLACED
   puts [format "%s clock from %s, %.3f ns estimated" $name $tap_net [lindex $best 1]]
 }
-
-source $::env(FLOW_DIR)/clock_fanout.tcl
 
 # The constraints are read again with the tree built, so that the port budgets count from the
 # mean clock arrival at the registers instead of the ideal clock edge.
