@@ -56,6 +56,13 @@ logic is in reset (``rst_n`` or ``bist_en``) and after it until the first
 configuration copy has arrived; otherwise it is high in every cycle, so the
 input never stalls.
 
+A reset reaches the ports with a delay. From the first ``clk`` edge that
+samples ``rst_n`` low (or ``bist_en`` high), ``s_axis_tready`` and
+``m_axis_tvalid`` are low after at most four more edges: two in the
+synchronizer, one in the unit's reset register and one in the port
+register. Before that they may still show the state from before the reset,
+or any value after power-up.
+
 After reset the block hunts: it drops symbols until one carries the frame
 start flag, which begins frame 0. It then counts the header (420 or 945
 symbols, from ``s_axis_tuser[1]`` of the frame start) and the 3,780-symbol
