@@ -19,6 +19,8 @@ drt0         f17314b   route    n/a        n/a       n/a       0        0      2
 cts3a        5e7adb6   cts      0.00       0.00      0.00      n/a      n/a    n/a            cts_third.rst (3.01 ns latency)
 cts3         7922b82   cts      0.00       0.00      0.00      n/a      n/a    2,297,208      cts_third.rst
 grt2         7922b82   grt      +0.01      0.00      +0.01     0        n/a    2,308,588      cts_third.rst
+eco0         7922b82   route    -1.91      -61.84    0.00      0        0      n/a            eco_first.rst (flow SDC)
+signoff1     66df4eb   signoff  -0.100     -0.150    -0.027    0        0      2,335,579      signoff_first.rst
 ============ ========= ======== ========== ========= ========= ======== ====== ============== ================================
 
 Area is the logic cell area for synthesis (buffers and ties aside) and

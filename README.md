@@ -13,14 +13,34 @@ memory and the RLS history).
 
 The block is **not signed off**. @STATUS@
 
-RTL freeze: the RTL is frozen at commit 5e7adb6 with the wrapper change of
-aee4480 (`rtl/` has not changed since aee4480). The die is 2423.04 x
-1625.40 um (3.938 mm2). After the freeze an RTL change needs a reason from a
-report, a review or a failing test.
+RTL freeze is declared at commit aee4480, the last change to `rtl/`. The die
+is 2449.92 x 1644.30 um (4.028 mm2). After the freeze an RTL change needs a
+reason from a report, a review or a failing test.
 
 ## Targets and results
 
-@TABLE@
+Figures from `make signoff` on a clean checkout of 66df4eb (run signoff1,
+runs/signoff_first.rst) unless another run is named.
+
+| Target | Requirement | Measured | Run, commit |
+|---|---|---|---|
+| clk, slow corner setup | 8.33 ns, 5% OCV, 0.25 ns uncertainty | -0.100 ns, 6 of 19,262 endpoints (RLS control path), extracted | signoff1, 66df4eb |
+| divider loop | meets 120 MHz, no exception | +1.75 ns on `u_rls.u_divider.remainder`, OpenSTA on the sign-off run's slow extraction | signoff1, 66df4eb |
+| hold, slow and fast | 50 ps uncertainty | -0.003 ns slow, -0.027 ns fast, one SRAM input each | signoff1, 66df4eb |
+| SRAM input hold (R7) | reported at both corners | worst per macro in `clock_latency.txt`: -0.013 ns slow (u_hist), -0.045 ns fast (u_ring1), own estimate on the sign-off extraction | signoff1, 66df4eb |
+| sustained workload, one set per beat count | `set_cycles - set_beats` = 0 | 7 - 7 = 0 | signoff1, 66df4eb |
+| beats a set | 7 to 13 | 7 (TAPS = 12) | signoff1, 66df4eb |
+| input stall | 0 cycles | 0 | signoff1, 66df4eb |
+| ring deadline, PN945 | 1,400 symbol periods | 897 | signoff1, 66df4eb |
+| clk insertion delay | 2.7 ns, both corners | 2.077 ns slow, 1.000 ns fast (late arrival) | signoff1, 66df4eb |
+| clk skew | 0.6 ns, both corners | 0.408 ns slow, 0.258 ns fast | signoff1, 66df4eb |
+| outline | 1.5:1, 54% starting utilization | 2449.92 x 1644.30 um die, core 1.498:1, 54.1% | signoff1, 66df4eb |
+| scan | 8 chains within 10%, shift correct | 8 chains of 1,170 to 1,171 flops, all shift (make scan-shift on the final database) | signoff1, 66df4eb |
+| static IR drop | 3% per rail | @IR@ | signoff1, 66df4eb |
+| DRC, LVS | clean, no waiver | DRC @DRC@, LVS clean | signoff1, 66df4eb |
+| routing | no overflow, no router violation | 0 overflow, 0 violations, 0 antenna violations | signoff1, 66df4eb |
+| slew, capacitance, fanout | Liberty's limits, fanout 8 | 27 slew and 42 capacitance misses on SRAM read capture flops | signoff1, 66df4eb |
+| size (estimate) | about 31,000 cells | @CELLS@ | signoff1, 66df4eb |
 
 ## Using it
 
