@@ -15,7 +15,7 @@ database. It first runs the flow to the end if needed.
 File                Contents
 =================== ==================================================================
 hamal_cht.gds       layout with the kit's SRAM layouts merged in
-hamal_cht.lef       abstract, with obstructions over every used layer up to Metal5
+hamal_cht.lef       abstract, with obstructions over every layer that the block uses
 hamal_cht_slow.lib  timing model at 1.08 V, 125 C (slow cells, slow SRAM views)
 hamal_cht_fast.lib  timing model at 1.32 V, -40 C (fast cells, fast SRAM views at -55 C)
 hamal_cht.v         netlist of the routed block, without the fill cells
@@ -40,7 +40,10 @@ middle of the die. The insertion delay that the top must balance against
 the synchronizer and the equalizer is the one in ``clock_latency.txt``
 (``make check-clock-final``), measured over every flop and SRAM clock pin
 from the sign-off run's extraction. The limits are 2.7 ns insertion delay
-and 0.6 ns skew at both corners. The SRAM clock pins are fed from the
+and 0.6 ns skew at both corners. The first whole sign-off run (signoff1,
+runs/signoff_first.rst) measured a latest arrival of 2.077 ns at the slow
+corner and 1.000 ns at the fast corner, with 0.408 ns and 0.258 ns of
+skew. The SRAM clock pins are fed from the
 early part of the register tree, so they lead the flops by a few hundred
 picoseconds. ``pclk`` reaches only the APB registers, through the clock
 mux, and has no tree of its own beyond a few buffers.

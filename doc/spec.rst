@@ -499,7 +499,9 @@ buffers, times 1.12 for the scan flops, plus 74,652 um2 of tie cells (one
 for every tied pin, mostly the scan flops' unused reset pins) and
 843,693 um2 of SRAM, over 0.54 gives 3.85 mm2. At 1.5:1 on the site and
 row grid that is a core of 2402.88 x 1602.72 um and a die of
-2423.04 x 1625.40 um. The west stack is 191.34 + 160 + 191.34 + 16.6 +
+2423.04 x 1625.40 um. At RTL freeze (commit aee4480) the same derivation
+gives a core of 2429.76 x 1621.62 um and a die of 2449.92 x 1644.30 um,
+which is the outline handed to the chip. The west stack is 191.34 + 160 + 191.34 + 16.6 +
 191.34 um high, so the compute band below it keeps about 850 um, and the
 column between the stacks is 2402.88 - 2 x 784.48 = 834 um wide.
 

@@ -35,7 +35,7 @@ routing         pass     no router violation
 antenna         pass
 power           pass
 ir              pass     block pins on TopMetal1 as feed points
-drc             @DRC@
+drc             open     no marker in 7 of 9 deck parts; extra0 and extra4 still running
 lvs             pass     SRAMs as the kit's black boxes
 corners         pass
 parasitics      pass
@@ -83,6 +83,12 @@ row after global placement, and their long output nets exceed the
 ``sdfrbpq_1`` output's 300 fF only once routed. The first trial of a repair
 round on extracted parasitics (eco_first.rst) mended hold but broke setup,
 so it is not in the flow yet.
+
+The deck's main rules, its back-end and well rules and four of its six
+extra rule groups had finished with no marker when this record was
+written; the other two extra groups were still running after 67 minutes,
+so the verdict, the recorded figures (runs/signoff.csv) and the goals
+check of this run are not in the repository yet.
 
 The divider loop has +1.75 ns at the slow corner (OpenSTA on the sign-off
 run's slow extraction, ``u_rls.u_divider.remainder[21]`` to

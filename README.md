@@ -11,7 +11,14 @@ memory and the RLS history).
 
 ![Routed block](runs/route_small.png)
 
-The block is **not signed off**. @STATUS@
+The block is **not signed off**. One whole `make signoff` has run on a clean
+checkout (runs/signoff_first.rst): the flow reaches GDS with no routing or
+antenna violation, LVS is clean, and equivalence, crossings, IR drop,
+power, clock tree and every own check pass. It misses setup by 0.100 ns on
+six RLS control endpoints, hold by up to 0.027 ns on two SRAM inputs, and
+the slew and capacitance limits on the SRAM read capture flops, because no
+repair runs on the extracted wires yet; the RTL comparison is not proved.
+Each miss stands in `signoff/pending` with its figure and cause.
 
 RTL freeze is declared at commit aee4480, the last change to `rtl/`. The die
 is 2449.92 x 1644.30 um (4.028 mm2). After the freeze an RTL change needs a
@@ -36,11 +43,11 @@ runs/signoff_first.rst) unless another run is named.
 | clk skew | 0.6 ns, both corners | 0.408 ns slow, 0.258 ns fast | signoff1, 66df4eb |
 | outline | 1.5:1, 54% starting utilization | 2449.92 x 1644.30 um die, core 1.498:1, 54.1% | signoff1, 66df4eb |
 | scan | 8 chains within 10%, shift correct | 8 chains of 1,170 to 1,171 flops, all shift (make scan-shift on the final database) | signoff1, 66df4eb |
-| static IR drop | 3% per rail | @IR@ | signoff1, 66df4eb |
-| DRC, LVS | clean, no waiver | DRC @DRC@, LVS clean | signoff1, 66df4eb |
+| static IR drop | 3% per rail | 0.11% on VDD, 0.13% on VSS at the workload's power, fed at the block's TopMetal1 pins | signoff1, 66df4eb |
+| DRC, LVS | clean, no waiver | DRC: no marker in 7 of 9 deck parts, 2 extra rule groups unfinished at this writing; LVS clean | signoff1, 66df4eb |
 | routing | no overflow, no router violation | 0 overflow, 0 violations, 0 antenna violations | signoff1, 66df4eb |
 | slew, capacitance, fanout | Liberty's limits, fanout 8 | 27 slew and 42 capacitance misses on SRAM read capture flops | signoff1, 66df4eb |
-| size (estimate) | about 31,000 cells | @CELLS@ | signoff1, 66df4eb |
+| size (estimate) | about 31,000 cells | 74,258 logic cells and 9,365 flops in the synthesized netlist, buffers and ties aside (size check passes) | signoff1, 66df4eb |
 
 ## Using it
 
