@@ -49,6 +49,11 @@ foreach macro [$block getInsts] {
       error "[$macro getName]/[[$iterm getMTerm] getName] drives logic but no capture flop"
     }
     foreach cell $cells {
+      # The capture flop drives its loads across the wrapper band from here: the two-strength flop
+      # allows 600 fF at Q where the one-strength flop allows 300 fF, which routed nets exceeded.
+      if {[[$cell getMaster] getName] eq "sg13g2_sdfrbpq_1"} {
+        $cell swapMaster [[ord::get_db] findMaster sg13g2_sdfrbpq_2]
+      }
       set width [[$cell getMaster] getWidth]
       set height [[$cell getMaster] getHeight]
       $cell setLocation [expr {$pin_x - $width / 2}] [expr {$row_y - $height / 2}]
@@ -57,5 +62,9 @@ foreach macro [$block getInsts] {
   }
   puts "[$macro getName]: $moved read capture flops moved to the pin row"
 }
+
+# The chains are stitched once the capture flops sit at the pin row, so that no chain link runs
+# from a flop's placed position to the one it was moved from.
+source $::env(FLOW_DIR)/scan_stitch.tcl
 
 source $::env(FLOW_DIR)/global_connect.tcl

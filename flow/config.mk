@@ -51,8 +51,8 @@ export MAX_ROUTING_LAYER = Metal5
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # Placement
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/io_placement.tcl
+# Capture flops to the SRAM pin rows, then the scan chains in placement order
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/capture_place.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/repair_timing.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/global_connect.tcl
@@ -76,7 +76,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # The flow drops SDC_FILE before the clock tree step, so the hook reads the constraints under its own name.
 export CTS_SDC_FILE = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 0.05
+# Margins over the sign-off extraction: the first sign-off found setup 0.10 ns, hold 0.08 ns and
+# capacitance 70% worse on a few routed nets than the flow's last repair had estimated them.
+export SETUP_SLACK_MARGIN = 0.15
+export HOLD_SLACK_MARGIN = 0.1
+export CAP_MARGIN = 30
+export SLEW_MARGIN = 20
 
 # Routing and fill
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
