@@ -1,0 +1,15 @@
+# Electrical repair after the hold repair at global routing
+
+# The flow repairs slew, capacitance and fanout at global routing before its setup and hold repair,
+# whose delay cells then drive their nets unchecked: in the sign-off of 5f9b562 two such cells drove
+# SRAM address pins 0.02 ns over the pins' 0.595 ns transition limit. The repair runs again here,
+# with the same margins, and the cells it adds or resizes are legalized and routed incrementally.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design_helper
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_wns -max
+report_wns -min
