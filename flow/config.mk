@@ -77,16 +77,14 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # The flow drops SDC_FILE before the clock tree step, so the hook reads the constraints under its own name.
 export CTS_SDC_FILE = $(SDC_FILE)
 # Margins over the sign-off extraction: the first sign-off found setup 0.10 ns, hold 0.08 ns and
-# capacitance 70% worse on a few routed nets than the flow's last repair had estimated them, and the
-# second a 0.614 ns transition at an SRAM address pin that global-route parasitics put at 0.460 ns.
+# capacitance 70% worse on a few routed nets than the flow's last repair had estimated them.
 export SETUP_SLACK_MARGIN = 0.15
 export HOLD_SLACK_MARGIN = 0.1
 export CAP_MARGIN = 30
-export SLEW_MARGIN = 35
+export SLEW_MARGIN = 20
 
 # Routing and fill
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 # Decap cells are left out of the fill: the supply is checked for static drop only, and the
 # fill cells alone keep the rows continuous.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -21,6 +21,8 @@ cts3         7922b82   cts      0.00       0.00      0.00      n/a      n/a    2
 grt2         7922b82   grt      +0.01      0.00      +0.01     0        n/a    2,308,588      cts_third.rst
 eco0         7922b82   route    -1.91      -61.84    0.00      0        0      n/a            eco_first.rst (flow SDC)
 signoff1     66df4eb   signoff  -0.100     -0.150    -0.027    0        0      2,335,579      signoff_first.rst
+signoff2     5f9b562   signoff  +0.093     0.000     +0.008    0        0      1,504,040      signoff_second.rst (cell area)
+signoff3     03e34cf   signoff  n/a        n/a       -0.099    0        0      n/a            signoff_second.rst (not kept)
 ============ ========= ======== ========== ========= ========= ======== ====== ============== ================================
 
 Area is the logic cell area for synthesis (buffers and ties aside) and

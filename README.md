@@ -9,16 +9,16 @@ predictor, and sends every body symbol on with a quadratic tap trajectory to
 the equalizer. It holds six single-port SRAMs (four ring banks, the CIR
 memory and the RLS history).
 
-![Routed block](runs/route_small.png)
+![Routed block](runs/route_second.png)
 
-The block is **not signed off**. One whole `make signoff` has run on a clean
-checkout (runs/signoff_first.rst): the flow reaches GDS with no routing or
-antenna violation, LVS is clean, and equivalence, crossings, IR drop,
-power, clock tree and every own check pass. It misses setup by 0.100 ns on
-six RLS control endpoints, hold by up to 0.027 ns on two SRAM inputs, and
-the slew and capacitance limits on the SRAM read capture flops, because no
-repair runs on the extracted wires yet; the RTL comparison is not proved.
-Each miss stands in `signoff/pending` with its figure and cause.
+The block is **not signed off**. `make signoff` has run end to end on a
+clean checkout of 5f9b562 (run signoff2, runs/signoff_second.rst): setup,
+hold, DRC, LVS, IR drop, power, equivalence and every other group pass
+except three: two SRAM address pins 0.02 ns over their transition limit and
+11 scan ports without a buffer (electrical), one scan chain ending on a
+pclk register (crossings), and the RTL comparison, which cannot pair the
+flops of merged array words (runs/rtl_names.rst). Each miss stands in
+`signoff/pending` with its figure and cause.
 
 RTL freeze is declared at commit aee4480, the last change to `rtl/`. The die
 is 2449.92 x 1644.30 um (4.028 mm2). After the freeze an RTL change needs a
@@ -27,13 +27,14 @@ reason from a report, a review or a failing test.
 ## Targets and results
 
 Figures from `make signoff` on a clean checkout of 66df4eb (run signoff1,
-runs/signoff_first.rst) unless another run is named.
+runs/signoff_first.rst) unless another run is named; signoff2 (5f9b562,
+runs/signoff_second.rst) is the latest whole run.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| clk, slow corner setup | 8.33 ns, 5% OCV, 0.25 ns uncertainty | -0.100 ns, 6 of 19,262 endpoints (RLS control path), extracted | signoff1, 66df4eb |
+| clk, slow corner setup | 8.33 ns, 5% OCV, 0.25 ns uncertainty | +0.093 ns, extracted | signoff2, 5f9b562 |
 | divider loop | meets 120 MHz, no exception | +1.75 ns on `u_rls.u_divider.remainder`, OpenSTA on the sign-off run's slow extraction | signoff1, 66df4eb |
-| hold, slow and fast | 50 ps uncertainty | -0.003 ns slow, -0.027 ns fast, one SRAM input each | signoff1, 66df4eb |
+| hold, slow and fast | 50 ps uncertainty | +0.163 ns slow, +0.008 ns fast | signoff2, 5f9b562 |
 | SRAM input hold (R7) | reported at both corners | worst per macro in `clock_latency.txt`: -0.013 ns slow (u_hist), -0.045 ns fast (u_ring1), own estimate on the sign-off extraction | signoff1, 66df4eb |
 | sustained workload, one set per beat count | `set_cycles - set_beats` = 0 | 7 - 7 = 0 | signoff1, 66df4eb |
 | beats a set | 7 to 13 | 7 (TAPS = 12) | signoff1, 66df4eb |
@@ -44,9 +45,9 @@ runs/signoff_first.rst) unless another run is named.
 | outline | 1.5:1, 54% starting utilization | 2449.92 x 1644.30 um die, core 1.498:1, 54.1% | signoff1, 66df4eb |
 | scan | 8 chains within 10%, shift correct | 8 chains of 1,170 to 1,171 flops, all shift (make scan-shift on the final database) | signoff1, 66df4eb |
 | static IR drop | 3% per rail | 0.11% on VDD, 0.13% on VSS at the workload's power, fed at the block's TopMetal1 pins | signoff1, 66df4eb |
-| DRC, LVS | clean, no waiver | DRC: no marker in 7 of 9 deck parts, 2 extra rule groups unfinished at this writing; LVS clean | signoff1, 66df4eb |
+| DRC, LVS | clean, no waiver | DRC clean in every part of the deck, LVS clean | signoff2, 5f9b562 |
 | routing | no overflow, no router violation | 0 overflow, 0 violations, 0 antenna violations | signoff1, 66df4eb |
-| slew, capacitance, fanout | Liberty's limits, fanout 8 | 27 slew and 42 capacitance misses on SRAM read capture flops | signoff1, 66df4eb |
+| slew, capacitance, fanout | Liberty's limits, fanout 8 | 2 SRAM address pins at 0.614 and 0.598 ns (limit 0.595); 11 scan ports without a buffer | signoff2, 5f9b562 |
 | size (estimate) | about 31,000 cells | 74,258 logic cells and 9,365 flops in the synthesized netlist, buffers and ties aside (size check passes) | signoff1, 66df4eb |
 
 ## Using it
