@@ -28,7 +28,7 @@ all others      pass     design, bench, coverage, mutants, gatesim, size, equiv,
 The verdict line read FAIL because the pending rows slack, drc and record
 still held signoff1's misses, which passed here; they are removed.
 Own checks: scan shift 8 of 8 chains, reset_xprop pass; check-floorplan
-stopped with a script error on the routed database (signoff/pending).
+stopped with a script error on the routed database (README).
 
 signoff3: the flow of 03e34cf (scan ports buffered and chains ended on a
 clk flop at stitching, a second electrical repair after the hold repair at

@@ -19,6 +19,11 @@ except three: two SRAM address pins 0.02 ns over their transition limit and
 pclk register (crossings), and the RTL comparison, which cannot pair the
 flops of merged array words (runs/rtl_names.rst). Each miss stands in
 `signoff/pending` with its figure and cause.
+Of the own checks, scan shift, the four-state reset check and the clock
+latency check passed in signoff2; `make check-floorplan` stopped with a
+script error on the routed database (flow/check_floorplan.tcl, line 252: a
+via shape has no layer method), so its final-database result is missing
+and counts as a failure. It passes on the placed database in CI.
 
 RTL freeze is declared at commit aee4480, the last change to `rtl/`. The die
 is 2449.92 x 1644.30 um (4.028 mm2). After the freeze an RTL change needs a
