@@ -40,13 +40,13 @@ runs/signoff_second.rst) is the latest whole run.
 | clk, slow corner setup | 8.33 ns, 5% OCV, 0.25 ns uncertainty | +0.093 ns, extracted | signoff2, 5f9b562 |
 | divider loop | meets 120 MHz, no exception | +1.75 ns on `u_rls.u_divider.remainder`, OpenSTA on the sign-off run's slow extraction | signoff1, 66df4eb |
 | hold, slow and fast | 50 ps uncertainty | +0.163 ns slow, +0.008 ns fast | signoff2, 5f9b562 |
-| SRAM input hold (R7) | reported at both corners | worst per macro in `clock_latency.txt`: -0.013 ns slow (u_hist), -0.045 ns fast (u_ring1), own estimate on the sign-off extraction | signoff1, 66df4eb |
+| SRAM input hold (R7) | reported at both corners | worst per macro in `clock_latency.txt`: +0.147 ns slow, +0.054 ns fast (u_hist), own estimate on the sign-off extraction | signoff2, 5f9b562 |
 | sustained workload, one set per beat count | `set_cycles - set_beats` = 0 | 7 - 7 = 0 | signoff1, 66df4eb |
 | beats a set | 7 to 13 | 7 (TAPS = 12) | signoff1, 66df4eb |
 | input stall | 0 cycles | 0 | signoff1, 66df4eb |
 | ring deadline, PN945 | 1,400 symbol periods | 897 | signoff1, 66df4eb |
-| clk insertion delay | 2.7 ns, both corners | 2.077 ns slow, 1.000 ns fast (late arrival) | signoff1, 66df4eb |
-| clk skew | 0.6 ns, both corners | 0.408 ns slow, 0.258 ns fast | signoff1, 66df4eb |
+| clk insertion delay | 2.7 ns, both corners | 2.221 ns slow, 1.073 ns fast (late arrival) | signoff2, 5f9b562 |
+| clk skew | 0.6 ns, both corners | 0.542 ns slow, 0.315 ns fast | signoff2, 5f9b562 |
 | outline | 1.5:1, 54% starting utilization | 2449.92 x 1644.30 um die, core 1.498:1, 54.1% | signoff1, 66df4eb |
 | scan | 8 chains within 10%, shift correct | 8 chains of 1,170 to 1,171 flops, all shift (make scan-shift on the final database) | signoff1, 66df4eb |
 | static IR drop | 3% per rail | 0.11% on VDD, 0.13% on VSS at the workload's power, fed at the block's TopMetal1 pins | signoff1, 66df4eb |
