@@ -1,4 +1,4 @@
-# Die size from the synthesized netlist
+# Die and core outline
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -26,28 +26,23 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Scan flops add about 12% to the cell area, so the core is sized for the scan netlist.
-set scan_factor 1.12
-set utilization 0.54
-set aspect 1.5
-set core_area [expr {($cell_area * $scan_factor + $tie_area + $macro_area) / $utilization}]
+# Outline fixed at RTL freeze
+# The specification derives it from the freeze netlist: core at 54% with scan, 1.5:1, on the site
+# and row grid, with margins of 21 sites and 3 rows for the pins. It is not derived again, so a
+# change to synthesis cannot move the frozen outline.
+set die_width 2449.92
+set die_height 1644.30
+set margin_x 10.08
+set margin_y 11.34
+set core_width 2429.76
+set core_height 1621.62
 
-# Core on the site grid
-set site_width 0.48
-set row_height 3.78
-set core_width [expr {round(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-set core_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-
-# Margins hold the pins and keep the core on the site and row grid.
-set margin_x [expr {21 * $site_width}]
-set margin_y [expr {3 * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-
-set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
+set ::env(DIE_AREA) [format "0 0 %.2f %.2f" $die_width $die_height]
+set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $margin_x $margin_y \
   [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 
+# Utilization of this netlist for the run table
+set scan_factor 1.12
 utl::report [format "Cell area %.0f um2 without buffers, tie cells %.0f um2, macro area %.0f um2" \
   $cell_area $tie_area $macro_area]
 utl::report [format "Core %.2f x %.2f um, %.1f%% with scan" $core_width $core_height \
