@@ -34,8 +34,11 @@ export SDC_FILE = $(CONSTRAINTS_DIR)/flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 8330
 export ABC_AREA = 1
 # Yosys's generic ABC pass inside synth ran for over half an hour on the flat design, and the
-# area script maps the logic afterwards anyway.
-export SYNTH_ARGS = -noabc
+# area script maps the logic afterwards anyway. State machines keep the RTL's encoding, and each
+# word of an unpacked array stays on its own flops under the RTL's name, so that the final netlist
+# pairs register by register with the RTL (runs/rtl_names.rst).
+export SYNTH_ARGS = -noabc -nofsm
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_names.tcl
 
 # Floorplan
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/die_size.tcl
@@ -76,15 +79,18 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # The flow drops SDC_FILE before the clock tree step, so the hook reads the constraints under its own name.
 export CTS_SDC_FILE = $(SDC_FILE)
-# Margins over the sign-off extraction: the first sign-off found setup 0.10 ns, hold 0.08 ns and
-# capacitance 70% worse on a few routed nets than the flow's last repair had estimated them.
+# Margins over the sign-off extraction, from the differences that the sign-off runs measured
+# against the flow's last estimate: setup 0.06 ns (signoff2), hold 0.09 ns at the fast corner
+# (signoff2), slew 33% at an SRAM address pin (0.614 ns signed off, 0.460 ns estimated) and
+# capacitance up to 70% on a few nets (signoff1).
 export SETUP_SLACK_MARGIN = 0.15
-export HOLD_SLACK_MARGIN = 0.1
+export HOLD_SLACK_MARGIN = 0.15
 export CAP_MARGIN = 30
-export SLEW_MARGIN = 20
+export SLEW_MARGIN = 35
 
 # Routing and fill
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 # Decap cells are left out of the fill: the supply is checked for static drop only, and the
 # fill cells alone keep the rows continuous.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -87,15 +87,65 @@ foreach column $columns {
   lappend chains $order
 }
 
+# Chain ends
+# scan_out is timed on clk, so a chain whose last flop is a pclk register would put a pclk path on
+# a clk output in the functional mode. Such a chain takes its last clk flop that is not one of a
+# synchronizer pair to the end instead.
+set pclk_flops {}
+foreach cell [all_registers -clock pclk] {
+  dict set pclk_flops [[sta::sta_to_db_inst $cell] getName] 1
+}
+set pair_members $claimed
+dict for {first second} $second_stage {
+  dict set pair_members $first 1
+}
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+  set order [lindex $chains $chain]
+  if {![dict exists $pclk_flops [[lindex $order end] getName]]} {
+    continue
+  }
+  for {set k [expr {[llength $order] - 2}]} {$k >= 0} {incr k -1} {
+    set name [[lindex $order $k] getName]
+    if {![dict exists $pclk_flops $name] && ![dict exists $pair_members $name]} {
+      break
+    }
+  }
+  if {$k < 0} {
+    error "scan chain $chain has no clk flop to end on"
+  }
+  set last [lindex $order $k]
+  lset chains $chain [concat [lreplace $order $k $k] [list $last]]
+  utl::report "Scan chain $chain ends on [$last getName] instead of a pclk register"
+}
+
+# Port buffers
+# The chains reach their ports only here, after the flow's port buffering, so each scan port gets
+# its own buffer at the port's position.
+set port_buffer [[ord::get_db] findMaster sg13g2_buf_2]
+set core [$block getCoreArea]
+proc place_at_port {inst port core} {
+  set box [$port getBBox]
+  set row_height [[$inst getMaster] getHeight]
+  set x [expr {max([$core xMin], min([$core xMax] - [[$inst getMaster] getWidth], [$box xMin]))}]
+  set y [expr {max([$core yMin], min([$core yMax] - $row_height, [$box yMin]))}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
 # Stitching
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
-  set net [$scan_in getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "scan_in\[$chain\]"]
-    $scan_in connect $net
+  set port_net [$scan_in getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $scan_in connect $port_net
   }
+  set buffer [odb::dbInst_create $block $port_buffer "scan_in_buffer_$chain"]
+  [$buffer findITerm A] connect $port_net
+  set net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  [$buffer findITerm X] connect $net
+  place_at_port $buffer $scan_in $core
 
   foreach flop [lindex $chains $chain] {
     [$flop findITerm SCD] connect $net
@@ -112,7 +162,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set tie_net [$scan_out getNet]
   $scan_out disconnect
-  $scan_out connect $net
+  set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $net
+  set out_net [odb::dbNet_create $block "scan_out_buffered_$chain"]
+  [$buffer findITerm X] connect $out_net
+  $scan_out connect $out_net
+  place_at_port $buffer $scan_out $core
   if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
     foreach iterm [$tie_net getITerms] {
       if {[[$iterm getMTerm] getIoType] eq "OUTPUT" && [llength [$tie_net getITerms]] == 1} {
