@@ -17,6 +17,19 @@ CHECK = openroad -exit -no_init -threads 8
 synth:
 	$(ORFS) synth
 
+# Cells per unit from a second synthesis that keeps every module, then the flat netlist by the same count
+UNIT_WORK = $(CURDIR)/build/units
+UNIT_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(UNIT_WORK) SYNTH_HIERARCHICAL=1
+UNIT_BASE = ihp-sg13g2/hamal_cht/base
+.PHONY: unit-cells
+unit-cells: synth
+	$(UNIT_ORFS) synth
+	$(UNIT_ORFS) vars
+	. $(UNIT_WORK)/objects/$(UNIT_BASE)/vars.sh 2>/dev/null; set -o pipefail; \
+	for netlist in $(UNIT_WORK)/results/$(UNIT_BASE)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.v; do \
+	  UNIT_NETLIST=$$netlist openroad -exit -no_init -threads 4 flow/unit_cells.tcl || exit 1; \
+	done | tee $(UNIT_WORK)/unit_cells.txt
+
 floorplan:
 	$(ORFS) floorplan
 
@@ -45,20 +58,45 @@ eco-trial:
 final:
 	$(ORFS) finish
 
-# Hand-off views: GDS, abstract, Liberty for each corner in a session of its own, netlist, SPEF, SDC
+# Hand-off views: GDS, netlist and sign-off SPEF per corner, abstract, Liberty for each corner in a
+# session of its own, SDC for each mode and the clock latency report
+# The models and the report read the sign-off run's extraction, which is made first when it is
+# missing or older than the database.
 VIEW_DIR = $(CURDIR)/build/views
+VIEW_CORNERS = slow:slow_1p08V_125C fast:fast_1p32V_m40C
 views: final
 	mkdir -p $(VIEW_DIR)
+	test $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef -nt $(FLOW_RESULTS)/6_final.odb || \
+	  signoff run signoff/hamal_cht.toml --only parasitics --out $(SIGNOFF_OUT) -D results=$(FLOW_RESULTS) -j 4
+	$(MAKE) check-clock-final || echo "views: clock limits missed, the views follow the routed block as it is"
 	for corner in slow fast; do \
-	  VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) RESULTS=$(FLOW_RESULTS) $(CHECK) flow/views.tcl || exit 1; \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) RESULTS=$(FLOW_RESULTS) SIGNOFF_OUT=$(SIGNOFF_OUT) \
+	    $(CHECK) flow/views.tcl || exit 1; \
 	done
-	VIEW_DIR=$(VIEW_DIR) RESULTS=$(FLOW_RESULTS) $(CHECK) flow/views_sdc.tcl
+	for mode in func shift capture; do \
+	  VIEW_MODE=$$mode VIEW_DIR=$(VIEW_DIR) RESULTS=$(FLOW_RESULTS) SIGNOFF_OUT=$(SIGNOFF_OUT) \
+	    $(CHECK) flow/views_sdc.tcl || exit 1; \
+	done
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEW_DIR)/hamal_cht.gds
 	cp $(FLOW_RESULTS)/6_final.v $(VIEW_DIR)/hamal_cht.v
-	cp $(FLOW_RESULTS)/6_final.spef $(VIEW_DIR)/hamal_cht.spef
+	for pair in $(VIEW_CORNERS); do \
+	  cp $(SIGNOFF_OUT)/parasitics/$${pair#*:}.spef $(VIEW_DIR)/hamal_cht_$${pair%:*}.spef || exit 1; \
+	done
+
+# The small views are committed, and sign-off's rebuilt check holds them equal to the next build.
+views-commit:
+	mkdir -p views
+	cp $(addprefix $(VIEW_DIR)/,hamal_cht.lef hamal_cht_slow.lib hamal_cht_fast.lib hamal_cht_func.sdc \
+	  hamal_cht_shift.sdc hamal_cht_capture.sdc clock_latency.txt) views/
+
+# Views against the routed database, the pin plan and the latency report
+check-views:
+	$(or $(PYTHON_EXE),python3) flow/check_views.py --views $(VIEW_DIR) --odb $(FLOW_RESULTS)/6_final.odb
+
+.PHONY: views-commit check-views
 
 # Insertion delay and skew of clk, one corner a session. On the routed block the sign-off run's
-# extraction is read, and the report is handed over for balancing at the top.
+# extraction is read, and the latency report for balancing at the top is written.
 SIGNOFF_OUT = build/signoff/hamal_cht
 check-clock:
 	status=0; for corner in slow fast; do \
@@ -67,14 +105,21 @@ check-clock:
 
 check-clock-final:
 	mkdir -p $(VIEW_DIR)
+	rm -f $(VIEW_DIR)/clock_latency.txt
 	status=0; for corner in slow fast; do \
 	  CHECK_CORNER=$$corner CTS_ODB=$(FLOW_RESULTS)/6_final.odb CHECK_SPEF="$$(ls $(SIGNOFF_OUT)/parasitics/*$$corner*.spef 2>/dev/null | head -1)" \
-	    $(CHECK) flow/check_clock.tcl || status=1; \
-	done | tee $(VIEW_DIR)/clock_latency.txt; exit $${PIPESTATUS[0]}
+	    CHECK_REPORT=$(VIEW_DIR)/clock_latency.txt $(CHECK) flow/check_clock.tcl || status=1; \
+	done; exit $$status
 
 # Floorplan and scan targets on the final database
 check-floorplan:
 	FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb PLACED_ODB=$(FLOW_RESULTS)/6_final.odb $(CHECK) flow/check_floorplan.tcl
+
+# Pin and supply strap tables of the integration notes, rewritten from the final database
+PIN_ODB ?= $(FLOW_RESULTS)/6_final.odb
+.PHONY: pin-table
+pin-table:
+	PIN_ODB=$(PIN_ODB) PIN_DOC=doc/integration.rst openroad -exit -no_init -threads 4 flow/pin_table.tcl
 
 # Flow check for every landing, through global placement
 ci-flow:
@@ -121,6 +166,7 @@ signoff: final
 	$(MAKE) views || status=1; \
 	signoff run signoff/hamal_cht.toml --out $(SIGNOFF_OUT) -j 8 --record || status=1; \
 	$(MAKE) check-clock-final || status=1; \
+	$(MAKE) check-views || status=1; \
 	SCAN_ODB=$(FLOW_RESULTS)/6_final.odb $(MAKE) scan-shift || status=1; \
 	$(MAKE) reset-xprop || status=1; \
 	$(MAKE) check-floorplan || status=1; \

@@ -1,79 +1,749 @@
 Hamal-CHT integration notes
 ===========================
 
-The block is delivered as one flat hard macro, ``hamal_cht``, for IHP
-SG13G2. This page lists what the chip team receives, how each view is
-made, and what the top level must provide.
+``hamal_cht`` is the time-domain channel tracker of the DTMB demodulator,
+delivered as one flat hard macro for IHP SG13G2. It sits between the
+synchronizer and the ICI-aware equalizer, takes symbols on a 32-bit
+AXI4-Stream on the west edge and sends one tap set per body symbol on a
+64-bit AXI4-Stream on the east edge. It runs on ``clk`` at 120 MHz, with an
+APB port on its own asynchronous ``pclk`` and the memory test and scan ports
+on the south edge. The outline is 2449.92 x 1644.30 um and holds six
+single-port SRAMs. Ports and registers are specified in the interface
+description, and the algorithm, clocking and floorplan in the specification.
+
+The block is not signed off yet. Unless another run is named, figures on
+this page come from signoff2, ``make signoff`` on a clean checkout of
+5f9b562 (run record "Second and third sign-off"), which is the latest whole
+sign-off run. They will be replaced by the figures of the release run.
 
 Views
 -----
 
-``make views`` writes every view to ``build/views`` from the routed
-database. It first runs the flow to the end if needed.
+``make views`` writes every view into ``build/views`` from the routed
+database. It runs the flow to the end if needed, and it has the sign-off
+command extract the parasitics first when they are missing or older than
+the database. The GDS, the netlist and the SPEF are build products and are
+never committed. The small text views are kept in ``views/``, where
+``make views-commit`` copies them from a build, and the sign-off holds
+the committed files equal to the next build. The abstract, the models, the
+constraints and the latency report each begin with a line that names the
+command that wrote them.
 
-=================== ==================================================================
-File                Contents
-=================== ==================================================================
-hamal_cht.gds       layout with the kit's SRAM layouts merged in
-hamal_cht.lef       abstract, with obstructions over every layer that the block uses
-hamal_cht_slow.lib  timing model at 1.08 V, 125 C (slow cells, slow SRAM views)
-hamal_cht_fast.lib  timing model at 1.32 V, -40 C (fast cells, fast SRAM views at -55 C)
-hamal_cht.v         netlist of the routed block, without the fill cells
-hamal_cht.spef      parasitics of the routed block from the flow's extraction (nominal)
-hamal_cht.sdc       functional constraints as read on the routed block, written as plain SDC
-clock_latency.txt   measured clk insertion delay and skew at both corners
-=================== ==================================================================
+========================= ============================================================== ==========
+File                      Contents                                                       Kept
+========================= ============================================================== ==========
+``hamal_cht.gds``         layout, with the kit's SRAM layouts merged in                  build
+``hamal_cht.v``           netlist of the routed block with the scan chains, without fill build
+``hamal_cht_slow.spef``   sign-off extraction at 1.08 V, 125 C                           build
+``hamal_cht_fast.spef``   sign-off extraction at 1.32 V, -40 C                           build
+``hamal_cht.lef``         abstract with pins, supply straps and obstructions             ``views/``
+``hamal_cht_slow.lib``    timing model at 1.08 V, 125 C                                  ``views/``
+``hamal_cht_fast.lib``    timing model at 1.32 V, -40 C (SRAMs at -55 C)                 ``views/``
+``hamal_cht_func.sdc``    func constraints, ``test_mode`` and ``scan_en`` at 0           ``views/``
+``hamal_cht_shift.sdc``   shift constraints, ``test_mode`` and ``scan_en`` at 1          ``views/``
+``hamal_cht_capture.sdc`` capture constraints, ``test_mode`` at 1, ``scan_en`` at 0      ``views/``
+``clock_latency.txt``     clock latency report, both corners                             ``views/``
+========================= ============================================================== ==========
 
-Each Liberty model is written in an OpenROAD session of its own with only
-that corner loaded, so the fast model carries fast clock-to-output delays.
-The models are written from the clocks and the functional case analysis
-alone (``constraints/views.sdc``), without the port driver that the block
-constraints assume, so the top's own drivers are not counted twice. Both
-models use the nominal SPEF, while sign-off extracts its own maximum and
-minimum parasitics.
+The GDS and the netlist are the flow's final outputs, and the SPEF files
+are the sign-off run's own extraction of each corner. The abstract comes
+from ``write_abstract_lef``. The clock latency report is written by
+``make check-clock-final`` over every flop and SRAM clock pin, counted from
+the clock pins without the port buffer that the block constraints assume.
 
-Clock
------
+Each Liberty model is written by OpenROAD's ``write_timing_model`` in a
+session with only its corner loaded, so the fast model carries fast
+clock-to-output delays. It reads that corner's sign-off extraction and the
+clocks with the func case values, without port drivers or loads, so the
+chip's own drivers are not counted twice. The clock pins take the slew of
+the latency report, and their clock tree path is set to the report's
+``balance`` figure. The area is that of the whole outline, and ``VDD`` and
+``VSS`` are supply pins.
 
-``clk`` enters on the west edge and is buffered into one tree from the
-middle of the die. The insertion delay that the top must balance against
-the synchronizer and the equalizer is the one in ``clock_latency.txt``
-(``make check-clock-final``), measured over every flop and SRAM clock pin
-from the sign-off run's extraction. The limits are 2.7 ns insertion delay
-and 0.6 ns skew at both corners. The first whole sign-off run (signoff1,
-runs/signoff_first.rst) measured a latest arrival of 2.077 ns at the slow
-corner and 1.000 ns at the fast corner, with 0.408 ns and 0.258 ns of
-skew. The SRAM clock pins are fed from the
-early part of the register tree, so they lead the flops by a few hundred
-picoseconds. ``pclk`` reaches only the APB registers, through the clock
-mux, and has no tree of its own beyond a few buffers.
+Each SDC is the mode's constraints read on the routed block with both
+corners loaded and written back as plain SDC, so it needs none of the
+project's files. ``make check-views`` compares the views with the routed
+database, the pin plan and the latency report.
 
-Port budgets in ``hamal_cht.sdc`` count from the mean clock arrival at
-the block's registers, which is what the top sees at the pins when it
-balances the block to that latency.
-
-Power
------
-
-The supply pins are TopMetal1 straps running north to south (``VDD`` and
-``VSS``). The chip connects them from TopMetal2, which the block leaves
-free. The block's static IR drop is measured with every TopMetal1 pin as
-a feed point, so the drop in the chip's own grid above it adds to it, and
-the 3% budget per rail must be shared between the two levels.
-
-Test
+Pins
 ----
 
-``test_mode`` and ``scan_en`` are static in function and both low. In
-shift, ``test_mode`` and ``scan_en`` are high and ``clk`` runs at 25 MHz;
-``scan_in[7:0]`` and ``scan_out[7:0]`` are eight chains of about 1,140
-flops each. In capture ``scan_en`` is low and ``test_mode`` stays high,
-so the APB registers also run on ``clk``. The SRAMs are tested through the
-BIST port (doc/interface.rst, Memory test).
+The pin plan is fixed and will not change. Pins are grouped by interface
+along three edges, and the north edge has none.
+
+===== =============================================================== ==== ======
+Edge  Interface                                                       Pins Layer
+===== =============================================================== ==== ======
+west  ``clk``, ``rst_n``, symbol input ``s_axis_*``                   38   Metal3
+south APB with ``pclk`` and ``preset_n``, memory test ``bist_*``,     240  Metal2
+      ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+east  tap output ``m_axis_*``                                         67   Metal3
+===== =============================================================== ==== ======
+
+The west and east pins sit below the SRAM stacks, between y = 424 and
+861 um, so that they meet the ingress and the egress. Every pin with its
+coordinates and layer is listed at the end of this page (Pin list), and
+every port is timed with ``sg13g2_buf_4`` as its driver and 20 fF as its
+load.
+
+Clocks
+------
+
+``clk`` enters on the west edge and drives one tree, rooted near the middle
+of the die, to 9,216 flops and the six SRAM clock pins. The top must
+balance it against the synchronizer and the equalizer. The figure to
+balance to is the ``balance`` line of each corner in the clock latency
+report, the mean latency of the ``clk`` flops from the ``clk`` pin, and the
+port budgets below count from that same mean. The latest sign-off record,
+signoff2, gives the latency as the late arrival at the latest clock pin,
+counted with the port buffer.
+
+====== ===================== ========= ========= ========
+Corner Conditions            Latency   Skew      Run
+====== ===================== ========= ========= ========
+slow   1.08 V, 125 C         2.221 ns  0.542 ns  signoff2
+fast   1.32 V, -40 C         1.073 ns  0.315 ns  signoff2
+====== ===================== ========= ========= ========
+
+The limits are 2.7 ns of insertion delay and 0.6 ns of skew at both
+corners. The release run will give the ``balance`` figure, which replaces
+the latency in this table.
+
+``pclk`` runs at 50 MHz and is asynchronous to ``clk``. It enters on the
+south edge and reaches only the APB registers and the APB half of the
+configuration crossing, through a clock mux and a few buffers. The two
+clocks need no phase relation, since every crossing between them is
+synchronized inside the block. In the scan modes the mux puts
+``clk`` on the APB registers, so ``pclk`` is not used there.
+
+Port budgets
+------------
+
+A budget is the part of the period that the top may use outside the pin.
+An input budget of 3.3 ns means that the data may reach the pin up to
+3.3 ns after the clock edge at the block's registers, and an output budget
+of 3.8 ns means that the top needs 3.8 ns after the pin. Every minimum
+delay is 0 ns, which means that an input must not change before that clock
+edge and that the top asks no hold time of an output. The budgets count
+from the register whose clock arrives nearest the mean, which is why the
+top balances the block to the mean latency.
+
+===================================================== ================== ========== ==========
+Ports                                                 func               shift      capture
+===================================================== ================== ========== ==========
+``s_axis_tdata``, ``s_axis_tvalid``                   in 3.3 ns          in 16 ns   in 16 ns
+``s_axis_tuser``                                      in 4.2 ns          in 16 ns   in 16 ns
+``s_axis_tready``                                     out 3.8 ns         out 16 ns  out 16 ns
+``m_axis_tready``                                     in 3.3 ns          in 16 ns   in 16 ns
+``m_axis_tdata``, ``m_axis_tlast``, ``m_axis_tvalid`` out 3.8 ns         out 16 ns  out 16 ns
+``apb_*`` inputs                                      in 9 ns, ``pclk``  in 16 ns   in 16 ns
+``apb_prdata``, ``apb_pready``, ``apb_pslverr``       out 9 ns, ``pclk`` out 16 ns  out 16 ns
+``bist_*`` inputs                                     in 4 ns            in 16 ns   in 16 ns
+``bist_dout``                                         out 4 ns           out 16 ns  out 16 ns
+``scan_in``                                           in 3.3 ns          in 16 ns   in 16 ns
+``scan_out``                                          out 3.3 ns         out 16 ns  out 16 ns
+``test_mode``                                         constant 0         constant 1 constant 1
+``scan_en``                                           constant 0         constant 1 constant 0
+``rst_n``, ``preset_n``                               8.33 ns            8.33 ns    8.33 ns
+===================================================== ================== ========== ==========
+
+``clk`` is 8.33 ns in func and 40 ns (25 MHz) in shift and capture, and
+``pclk`` is 20 ns in func. Every budget is on ``clk`` unless the table
+says otherwise. The scan ports keep their share of the shift period in
+func, since they are live there once the chains are stitched. ``rst_n``
+and ``preset_n`` are asynchronous, so only the wire to the first flop of
+their synchronizers is bounded (8.33 ns, no hold check).
 
 Resets
 ------
 
-``rst_n`` must be low for at least 8 ``clk`` cycles and ``preset_n`` for
-at least 4 ``pclk`` cycles. Both may be asserted and released at any time
-with respect to their clocks, since each enters a two-flop synchronizer.
+``rst_n`` resets the tracker on ``clk`` and ``preset_n`` the APB registers
+on ``pclk``. Both are active low and may be asserted and released at any
+time, since each enters a two-flop synchronizer. Every flop behind them is
+reset synchronously, so the clock must run while a reset is held.
+
+============ ============================ ==========================================
+Reset        Minimum length               Clock that must run
+============ ============================ ==========================================
+``rst_n``    8 ``clk`` cycles (66.6 ns)   ``clk``
+``preset_n`` 4 ``pclk`` cycles (80 ns)    ``pclk`` (``clk`` when ``test_mode`` is 1)
+============ ============================ ==========================================
+
+After power-up we expect this order:
+
+1. Hold both resets for at least their minimum lengths with both clocks
+   running.
+2. Release them in either order.
+3. The APB side then sends a full copy of its registers (the defaults) to
+   the tracker, and ``s_axis_tready`` rises once the copy has arrived,
+   about 20 ``clk`` and 3 ``pclk`` cycles after both resets are released.
+   STATUS bit 31 reads 1 until then.
+4. Write MODE, THRESH and FORGET before the synchronizer sends the first
+   frame start, so that frame 0 runs with them. A written value takes
+   effect at the next frame start after its copy has crossed.
+
+The tracker cannot start without the APB side. While ``preset_n`` is held
+or ``pclk`` is stopped no copy arrives, and ``s_axis_tready`` stays low
+after every ``rst_n`` and after every memory test.
+
+From the first ``clk`` edge that samples ``rst_n`` low, ``s_axis_tready``
+and ``m_axis_tvalid`` are low within four more edges. A reset of one domain
+alone affects the other as follows.
+
+- ``rst_n`` alone clears the tracker (frame lock, tracked taps, pending
+  bodies and counters) and the memory test port. The APB registers keep
+  their values, and STATUS reads 0x80000000 until the tracker is back. A
+  write to MODE, THRESH or FORGET stalls with ``apb_pready`` low until the
+  tracker is out of reset and has taken its copy, so the APB master must
+  not write configuration while ``rst_n`` is held, or its bus waits for as
+  long. Reads are answered at once. After the release the tracker takes a
+  full copy of the programmed values before it raises ``s_axis_tready``.
+- ``preset_n`` alone sets the APB registers to their defaults. The tracker
+  keeps running on its current configuration, and ``s_axis_tready`` stays
+  high. After the release the APB side sends the defaults, which the
+  tracker applies at the next frame start, so software must program the
+  block again after every ``preset_n``.
+- ``bist_en`` acts on the tracker and on the APB side as ``rst_n`` does.
+
+Power
+-----
+
+The block has one supply, ``VDD`` at 1.2 V nominal, and ``VSS``. Its pins
+are the TopMetal1 straps of its grid, running north to south over the
+whole core. Each net has a strap 2.2 um wide every 75.6 um, and the ``VDD``
+straps lie 37.8 um east of the ``VSS`` straps, so the two alternate every
+37.8 um. The first ``VSS`` strap is centred 13.6 um east of the core edge.
+The exact positions from the final database are in the Supply straps table
+of the pin list.
+
+The chip's TopMetal2 grid runs east to west and lands on these straps with
+TopVia2 at every crossing. A TopMetal2 strap anywhere between the bottom
+and the top of the straps crosses all 32 straps of each net, so the chip
+can choose its own TopMetal2 pitch. More straps lower the drop in the chip
+grid, which adds to the block's own.
+
+=============================== ======================== ========
+Figure                          Value                    Run
+=============================== ======================== ========
+power, sustained PN945 workload 52.8 mW (typical, 1.2 V) signoff2
+static IR drop, ``VDD``         0.13% (1.52 mV)          signoff2
+static IR drop, ``VSS``         0.12% (1.48 mV)          signoff2
+=============================== ======================== ========
+
+The power is that of the bench's sustained PN945 workload at the typical
+corner (1.20 V, 25 C). Its activity comes from a simulation without cell
+delays, so glitch power is left out, and the SRAMs count with the power
+tables of the kit's Liberty views. The figure is therefore an estimate. The
+IR drop was computed with every TopMetal1 strap as an ideal feed. The limit
+of 3% per rail covers the chip's grid and the block together, so the chip's
+drop from its supply to these straps must stay within 2.87% at the block's
+current of about 44 mA.
+
+Keep-outs
+---------
+
+The abstract obstructs Metal1 to TopMetal1 over the whole outline, and the
+chip must place no cell and route no wire inside it on those layers.
+TopMetal2 carries nothing of the block and is free for the chip's grid and
+its routing over the block. The signal pins sit on the outline on Metal2
+(south) and Metal3 (west and east), and the chip connects them from
+outside. The block needs no halo of its own, because its rows start
+10.08 um inside the west and east edges and 11.34 um inside the south and
+north edges. In the signoff2 abstract the obstructions end at y = 1633.59
+um, the top of the block's grid, so the 10.71 um strip along the north edge
+is open in the abstract although it lies inside the outline. The chip
+should treat it as part of the block.
+
+Memory test
+-----------
+
+The six SRAMs are tested through the block's own BIST port on ``clk``, with
+``test_mode`` and ``scan_en`` low and ``rst_n`` released, since ``rst_n``
+also resets the port. Raising ``bist_en`` holds the tracker in reset and
+gives the port all six macros. ``bist_en`` must be high for one cycle
+before the first request. A request is a cycle with ``bist_wen`` or
+``bist_ren`` high together with ``bist_sel``, ``bist_addr`` and, for a
+write, ``bist_din``, and one can be made in every cycle. A write presented
+in cycle t is in the macro after edge t+3, and the data of a read presented
+in cycle t is on ``bist_dout`` in cycle t+5, where it stays until the next
+read returns.
+
+======== ========================== ===== ====================================
+bist_sel Macro                      Words Writes
+======== ========================== ===== ====================================
+0 to 3   ``u_ring0`` to ``u_ring3`` 512   whole word
+4        ``u_cir``                  512   whole word
+5        ``u_hist``                 256   whole word, ``bist_addr[8]`` ignored
+6        ``u_cir``                  512   bits 31:0 only
+7        ``u_cir``                  512   bits 63:32 only
+======== ========================== ===== ====================================
+
+A pass test that covers every cell and the CIR write mask runs as follows.
+
+1. For each select 0 to 5, write 0x5555555555555555 to even and
+   0xAAAAAAAAAAAAAAAA to odd addresses over the whole depth, read every
+   word back and compare, then repeat with the two patterns swapped.
+2. With select 4, write 0 to one word, write all ones with select 6 and
+   read with select 4. The block passes with 0x00000000FFFFFFFF. Repeat
+   from a zero word with select 7, expecting 0xFFFFFFFF00000000.
+
+When ``bist_en`` falls, the tracker leaves reset as it does after
+``rst_n``. It waits for a configuration copy and then hunts for the next
+frame start.
+
+Scan
+----
+
+Full scan uses eight chains on ``clk``, from ``scan_in[k]`` to
+``scan_out[k]``. The chains are stitched in placement order after global
+placement. Each takes one column of the die, chain 0 the westernmost, and
+starts and ends near the south edge where its pins are. In signoff2 they
+held 1,170 or 1,171 flops each (9,365 in all), and the shift simulation on
+the final database passed all eight. The order of every chain is written to
+``build/flow/reports/ihp-sg13g2/hamal_cht/base/scan_chains.txt``, and the
+netlist view contains the stitched chains.
+
+=========== ============= =========== ==========================================
+Mode        ``test_mode`` ``scan_en`` Clock
+=========== ============= =========== ==========================================
+shift       1             1           ``clk`` at 25 MHz, every flop
+capture     1             0           ``clk`` at 25 MHz, the APB registers too
+=========== ============= =========== ==========================================
+
+In both modes the clock mux puts ``clk`` on the APB registers, so every
+chain shifts on one clock and needs no lockup latch. The clock gates are
+transparent while ``scan_en`` is high. Every reset is synchronous and comes
+from a synchronizer flop that is itself in a chain, so ``rst_n`` and
+``preset_n`` can stay high through the whole test. A synchronizer's first
+flop is always followed by its own second flop in the chain and never ends
+one. Capture timing is signed off at both corners as its own mode.
+
+In func, ``test_mode`` and ``scan_en`` must be tied low. ``scan_out``
+follows the last flop of each chain and toggles in function, so the chip
+must not use it then.
+
+Open items and limits
+---------------------
+
+The open sign-off items stand in ``signoff/pending``, which is the current
+list. As of signoff2 they were:
+
+=================== ==============================================================================
+Item                State in signoff2
+=================== ==============================================================================
+RTL comparison      844 of 9,200 registers and 62 SRAM mask inputs not paired with the RTL, because
+                    synthesis merges the words of unpacked arrays. Equivalence between the
+                    synthesized and final netlists and the gate-level simulations pass.
+electrical          Slew of 0.614 and 0.598 ns at ``u_ring0`` address pins 1 and 2 (limit
+                    0.595 ns), and 11 scan ports without a buffer.
+crossings           Chain 1 ends on the ``pclk`` register ``u_apb.apb_prdata[13]``, so
+                    ``scan_out[1]`` carries a ``pclk`` path in func.
+floorplan check     Stopped with a script error on the routed database, so its result is missing.
+=================== ==============================================================================
+
+The views and the sign-off have these limits as well.
+
+- The Liberty models cover func only. Shift and capture must be timed on
+  the netlist with the parasitics and the mode's constraints.
+- The fast model uses SRAM views characterized at -55 C, since the kit has
+  none at -40 C.
+- The abstract carries no antenna data for the pins, so a chip-level
+  antenna check cannot see the block's gate area behind them.
+- LVS treats the SRAMs as the kit's black boxes.
+
+Pin list
+--------
+
+The tables below were written from the final database of signoff2 by
+``make pin-table``, which rewrites them from the final database in
+``build/flow``. The pin plan is fixed, and the tables will be written again
+from the final database of the release run.
+
+.. pin table begin
+
+.. Generated by make pin-table from 6_final.odb. Edit the script, not the tables.
+
+The outline is 2449.920 x 1644.300 um with the core at (10.080, 11.340) to (2439.840, 1632.960). Coordinates are pin centres in um from the lower left corner of the outline, and every pin sits on the outline.
+A pin on Metal2 is 0.200 x 0.720 um.
+A pin on Metal3 is 0.720 x 0.200 um.
+
+West edge, 38 pins
+^^^^^^^^^^^^^^^^^^
+
+================ ========= ====== ======= ======
+Pin              Direction x (um) y (um)  Layer
+================ ========= ====== ======= ======
+s_axis_tuser[0]  input     0.360  784.140 Metal3
+s_axis_tready    output    0.360  784.980 Metal3
+s_axis_tvalid    input     0.360  831.180 Metal3
+s_axis_tdata[31] input     0.360  832.020 Metal3
+s_axis_tdata[30] input     0.360  832.860 Metal3
+s_axis_tdata[29] input     0.360  833.700 Metal3
+s_axis_tdata[28] input     0.360  834.540 Metal3
+s_axis_tdata[27] input     0.360  835.380 Metal3
+s_axis_tdata[26] input     0.360  836.220 Metal3
+s_axis_tdata[15] input     0.360  837.060 Metal3
+s_axis_tdata[14] input     0.360  837.900 Metal3
+s_axis_tdata[13] input     0.360  838.740 Metal3
+s_axis_tdata[12] input     0.360  839.580 Metal3
+s_axis_tdata[11] input     0.360  840.420 Metal3
+s_axis_tdata[10] input     0.360  841.260 Metal3
+clk              input     0.360  842.100 Metal3
+rst_n            input     0.360  842.940 Metal3
+s_axis_tdata[24] input     0.360  843.780 Metal3
+s_axis_tdata[21] input     0.360  844.620 Metal3
+s_axis_tdata[18] input     0.360  845.460 Metal3
+s_axis_tuser[1]  input     0.360  846.300 Metal3
+s_axis_tdata[6]  input     0.360  847.140 Metal3
+s_axis_tdata[3]  input     0.360  847.980 Metal3
+s_axis_tdata[17] input     0.360  848.820 Metal3
+s_axis_tdata[0]  input     0.360  849.660 Metal3
+s_axis_tdata[19] input     0.360  850.500 Metal3
+s_axis_tdata[16] input     0.360  851.340 Metal3
+s_axis_tdata[25] input     0.360  852.180 Metal3
+s_axis_tdata[8]  input     0.360  853.020 Metal3
+s_axis_tdata[1]  input     0.360  853.860 Metal3
+s_axis_tdata[4]  input     0.360  854.700 Metal3
+s_axis_tdata[2]  input     0.360  855.540 Metal3
+s_axis_tdata[7]  input     0.360  856.380 Metal3
+s_axis_tdata[22] input     0.360  857.220 Metal3
+s_axis_tdata[20] input     0.360  858.060 Metal3
+s_axis_tdata[23] input     0.360  858.900 Metal3
+s_axis_tdata[5]  input     0.360  859.740 Metal3
+s_axis_tdata[9]  input     0.360  860.580 Metal3
+================ ========= ====== ======= ======
+
+South edge, 240 pins
+^^^^^^^^^^^^^^^^^^^^
+
+============== ========= ======== ====== ======
+Pin            Direction x (um)   y (um) Layer
+============== ========= ======== ====== ======
+apb_paddr[0]   input     2.400    0.360  Metal2
+apb_paddr[1]   input     3.360    0.360  Metal2
+scan_in[0]     input     4.320    0.360  Metal2
+scan_in[1]     input     5.280    0.360  Metal2
+scan_in[2]     input     6.240    0.360  Metal2
+scan_in[3]     input     7.200    0.360  Metal2
+scan_in[4]     input     8.160    0.360  Metal2
+scan_in[5]     input     9.120    0.360  Metal2
+scan_in[6]     input     10.080   0.360  Metal2
+scan_en        input     11.040   0.360  Metal2
+scan_in[7]     input     12.000   0.360  Metal2
+scan_out[5]    output    217.440  0.360  Metal2
+scan_out[4]    output    218.400  0.360  Metal2
+scan_out[2]    output    219.360  0.360  Metal2
+scan_out[1]    output    220.320  0.360  Metal2
+scan_out[3]    output    221.280  0.360  Metal2
+scan_out[7]    output    222.240  0.360  Metal2
+scan_out[6]    output    223.200  0.360  Metal2
+scan_out[0]    output    224.160  0.360  Metal2
+bist_addr[5]   input     729.120  0.360  Metal2
+bist_addr[8]   input     738.720  0.360  Metal2
+bist_addr[6]   input     750.240  0.360  Metal2
+bist_addr[7]   input     766.560  0.360  Metal2
+apb_pwdata[13] input     781.920  0.360  Metal2
+apb_pwdata[15] input     782.880  0.360  Metal2
+apb_pwdata[25] input     786.720  0.360  Metal2
+apb_pwdata[29] input     791.520  0.360  Metal2
+apb_pwdata[20] input     798.240  0.360  Metal2
+apb_pwdata[21] input     799.200  0.360  Metal2
+apb_pwdata[18] input     800.160  0.360  Metal2
+apb_pwdata[26] input     804.960  0.360  Metal2
+apb_pwdata[24] input     805.920  0.360  Metal2
+bist_din[62]   input     806.880  0.360  Metal2
+apb_pwdata[10] input     807.840  0.360  Metal2
+apb_pwdata[19] input     808.800  0.360  Metal2
+apb_pwdata[9]  input     809.760  0.360  Metal2
+bist_din[56]   input     810.720  0.360  Metal2
+apb_pwdata[12] input     812.640  0.360  Metal2
+apb_pwdata[23] input     816.480  0.360  Metal2
+apb_pwdata[28] input     823.200  0.360  Metal2
+apb_prdata[18] output    825.120  0.360  Metal2
+apb_prdata[10] output    826.080  0.360  Metal2
+apb_pwdata[8]  input     828.960  0.360  Metal2
+bist_din[63]   input     831.840  0.360  Metal2
+bist_din[55]   input     832.800  0.360  Metal2
+bist_din[61]   input     833.760  0.360  Metal2
+apb_prdata[19] output    834.720  0.360  Metal2
+apb_prdata[15] output    837.600  0.360  Metal2
+apb_prdata[12] output    841.440  0.360  Metal2
+apb_prdata[20] output    842.400  0.360  Metal2
+test_mode      input     843.360  0.360  Metal2
+pclk           input     844.320  0.360  Metal2
+apb_prdata[25] output    845.280  0.360  Metal2
+apb_pwdata[5]  input     848.160  0.360  Metal2
+apb_prdata[8]  output    849.120  0.360  Metal2
+apb_prdata[26] output    850.080  0.360  Metal2
+bist_addr[2]   input     852.000  0.360  Metal2
+apb_prdata[21] output    852.960  0.360  Metal2
+apb_prdata[23] output    857.760  0.360  Metal2
+apb_prdata[28] output    860.640  0.360  Metal2
+apb_prdata[9]  output    861.600  0.360  Metal2
+apb_prdata[29] output    863.520  0.360  Metal2
+apb_prdata[13] output    866.400  0.360  Metal2
+apb_pwdata[14] input     868.320  0.360  Metal2
+apb_prdata[5]  output    869.280  0.360  Metal2
+apb_prdata[24] output    885.600  0.360  Metal2
+apb_prdata[31] output    886.560  0.360  Metal2
+apb_pwdata[31] input     888.480  0.360  Metal2
+apb_pwdata[7]  input     894.240  0.360  Metal2
+bist_din[60]   input     897.120  0.360  Metal2
+bist_din[57]   input     901.920  0.360  Metal2
+bist_din[53]   input     907.680  0.360  Metal2
+bist_din[54]   input     909.600  0.360  Metal2
+bist_addr[1]   input     910.560  0.360  Metal2
+apb_prdata[7]  output    913.440  0.360  Metal2
+bist_addr[4]   input     915.360  0.360  Metal2
+apb_pwdata[11] input     917.280  0.360  Metal2
+apb_pwdata[17] input     918.240  0.360  Metal2
+bist_din[48]   input     919.200  0.360  Metal2
+apb_pwdata[6]  input     923.040  0.360  Metal2
+apb_pwdata[27] input     927.840  0.360  Metal2
+bist_addr[3]   input     931.680  0.360  Metal2
+bist_addr[0]   input     935.520  0.360  Metal2
+apb_pwdata[4]  input     936.480  0.360  Metal2
+apb_pwdata[16] input     938.400  0.360  Metal2
+bist_din[58]   input     940.320  0.360  Metal2
+bist_din[51]   input     953.760  0.360  Metal2
+bist_din[49]   input     958.560  0.360  Metal2
+apb_prdata[16] output    959.520  0.360  Metal2
+apb_pwdata[30] input     970.080  0.360  Metal2
+apb_prdata[27] output    975.840  0.360  Metal2
+apb_prdata[14] output    976.800  0.360  Metal2
+apb_pwdata[22] input     977.760  0.360  Metal2
+apb_prdata[17] output    978.720  0.360  Metal2
+apb_prdata[11] output    982.560  0.360  Metal2
+bist_din[50]   input     986.400  0.360  Metal2
+bist_din[52]   input     992.160  0.360  Metal2
+apb_pwdata[3]  input     994.080  0.360  Metal2
+apb_pwdata[1]  input     996.000  0.360  Metal2
+apb_prdata[22] output    996.960  0.360  Metal2
+preset_n       input     997.920  0.360  Metal2
+apb_prdata[30] output    998.880  0.360  Metal2
+apb_paddr[6]   input     1001.760 0.360  Metal2
+apb_paddr[7]   input     1002.720 0.360  Metal2
+apb_pwdata[2]  input     1003.680 0.360  Metal2
+apb_paddr[5]   input     1004.640 0.360  Metal2
+apb_paddr[4]   input     1007.520 0.360  Metal2
+apb_paddr[2]   input     1008.480 0.360  Metal2
+apb_paddr[3]   input     1009.440 0.360  Metal2
+apb_prdata[0]  output    1012.320 0.360  Metal2
+apb_prdata[6]  output    1013.280 0.360  Metal2
+apb_pwrite     input     1016.160 0.360  Metal2
+apb_pwdata[0]  input     1017.120 0.360  Metal2
+apb_prdata[4]  output    1026.720 0.360  Metal2
+apb_pslverr    output    1036.320 0.360  Metal2
+apb_prdata[1]  output    1044.000 0.360  Metal2
+apb_prdata[2]  output    1044.960 0.360  Metal2
+apb_prdata[3]  output    1045.920 0.360  Metal2
+apb_psel       input     1062.240 0.360  Metal2
+apb_penable    input     1063.200 0.360  Metal2
+apb_pready     output    1064.160 0.360  Metal2
+bist_sel[1]    input     1169.760 0.360  Metal2
+bist_sel[0]    input     1170.720 0.360  Metal2
+bist_sel[2]    input     1171.680 0.360  Metal2
+bist_din[39]   input     1260.000 0.360  Metal2
+bist_dout[39]  output    1264.800 0.360  Metal2
+bist_dout[19]  output    1285.920 0.360  Metal2
+bist_dout[59]  output    1286.880 0.360  Metal2
+bist_dout[63]  output    1287.840 0.360  Metal2
+bist_dout[16]  output    1292.640 0.360  Metal2
+bist_dout[8]   output    1303.200 0.360  Metal2
+bist_dout[58]  output    1308.960 0.360  Metal2
+bist_dout[18]  output    1309.920 0.360  Metal2
+bist_dout[37]  output    1310.880 0.360  Metal2
+bist_dout[28]  output    1315.680 0.360  Metal2
+bist_dout[56]  output    1325.280 0.360  Metal2
+bist_dout[60]  output    1328.160 0.360  Metal2
+bist_din[26]   input     1336.800 0.360  Metal2
+bist_dout[30]  output    1341.600 0.360  Metal2
+bist_dout[48]  output    1347.360 0.360  Metal2
+bist_wen       input     1352.160 0.360  Metal2
+bist_en        input     1353.120 0.360  Metal2
+bist_ren       input     1354.080 0.360  Metal2
+bist_dout[50]  output    1355.040 0.360  Metal2
+bist_dout[36]  output    1360.800 0.360  Metal2
+bist_din[29]   input     1370.400 0.360  Metal2
+bist_dout[14]  output    1375.200 0.360  Metal2
+bist_dout[38]  output    1386.720 0.360  Metal2
+bist_dout[11]  output    1400.160 0.360  Metal2
+bist_dout[10]  output    1407.840 0.360  Metal2
+bist_dout[12]  output    1421.280 0.360  Metal2
+bist_dout[33]  output    1427.040 0.360  Metal2
+bist_dout[13]  output    1439.520 0.360  Metal2
+bist_dout[57]  output    1441.440 0.360  Metal2
+bist_dout[7]   output    1462.560 0.360  Metal2
+bist_dout[29]  output    1466.400 0.360  Metal2
+bist_din[16]   input     1472.160 0.360  Metal2
+bist_din[7]    input     1473.120 0.360  Metal2
+bist_dout[24]  output    1477.920 0.360  Metal2
+bist_dout[17]  output    1496.160 0.360  Metal2
+bist_dout[31]  output    1497.120 0.360  Metal2
+bist_dout[40]  output    1498.080 0.360  Metal2
+bist_din[10]   input     1500.960 0.360  Metal2
+bist_dout[20]  output    1502.880 0.360  Metal2
+bist_dout[53]  output    1505.760 0.360  Metal2
+bist_dout[55]  output    1508.640 0.360  Metal2
+bist_dout[42]  output    1510.560 0.360  Metal2
+bist_dout[6]   output    1516.320 0.360  Metal2
+bist_dout[34]  output    1517.280 0.360  Metal2
+bist_dout[27]  output    1520.160 0.360  Metal2
+bist_dout[26]  output    1521.120 0.360  Metal2
+bist_dout[52]  output    1522.080 0.360  Metal2
+bist_dout[15]  output    1524.960 0.360  Metal2
+bist_dout[35]  output    1528.800 0.360  Metal2
+bist_dout[49]  output    1529.760 0.360  Metal2
+bist_din[0]    input     1530.720 0.360  Metal2
+bist_dout[2]   output    1531.680 0.360  Metal2
+bist_dout[51]  output    1532.640 0.360  Metal2
+bist_dout[41]  output    1533.600 0.360  Metal2
+bist_din[5]    input     1535.520 0.360  Metal2
+bist_dout[21]  output    1538.400 0.360  Metal2
+bist_dout[43]  output    1539.360 0.360  Metal2
+bist_dout[4]   output    1540.320 0.360  Metal2
+bist_din[46]   input     1541.280 0.360  Metal2
+bist_dout[54]  output    1542.240 0.360  Metal2
+bist_din[43]   input     1543.200 0.360  Metal2
+bist_dout[1]   output    1544.160 0.360  Metal2
+bist_din[1]    input     1545.120 0.360  Metal2
+bist_din[9]    input     1546.080 0.360  Metal2
+bist_dout[9]   output    1547.040 0.360  Metal2
+bist_dout[23]  output    1551.840 0.360  Metal2
+bist_dout[47]  output    1552.800 0.360  Metal2
+bist_din[17]   input     1558.560 0.360  Metal2
+bist_dout[46]  output    1559.520 0.360  Metal2
+bist_dout[25]  output    1561.440 0.360  Metal2
+bist_din[2]    input     1564.320 0.360  Metal2
+bist_dout[5]   output    1565.280 0.360  Metal2
+bist_din[59]   input     1570.080 0.360  Metal2
+bist_dout[32]  output    1571.040 0.360  Metal2
+bist_dout[22]  output    1572.960 0.360  Metal2
+bist_dout[0]   output    1575.840 0.360  Metal2
+bist_dout[61]  output    1576.800 0.360  Metal2
+bist_din[23]   input     1580.640 0.360  Metal2
+bist_din[13]   input     1581.600 0.360  Metal2
+bist_dout[62]  output    1582.560 0.360  Metal2
+bist_dout[3]   output    1584.480 0.360  Metal2
+bist_dout[44]  output    1585.440 0.360  Metal2
+bist_dout[45]  output    1586.400 0.360  Metal2
+bist_din[3]    input     1589.280 0.360  Metal2
+bist_din[33]   input     1590.240 0.360  Metal2
+bist_din[4]    input     1592.160 0.360  Metal2
+bist_din[11]   input     1603.680 0.360  Metal2
+bist_din[6]    input     1607.520 0.360  Metal2
+bist_din[34]   input     1611.360 0.360  Metal2
+bist_din[47]   input     1613.280 0.360  Metal2
+bist_din[40]   input     1619.040 0.360  Metal2
+bist_din[27]   input     1622.880 0.360  Metal2
+bist_din[31]   input     1628.640 0.360  Metal2
+bist_din[14]   input     1631.520 0.360  Metal2
+bist_din[38]   input     1643.040 0.360  Metal2
+bist_din[15]   input     1645.920 0.360  Metal2
+bist_din[20]   input     1662.240 0.360  Metal2
+bist_din[24]   input     1681.440 0.360  Metal2
+bist_din[12]   input     1684.320 0.360  Metal2
+bist_din[8]    input     1696.800 0.360  Metal2
+bist_din[18]   input     1713.120 0.360  Metal2
+bist_din[36]   input     1716.960 0.360  Metal2
+bist_din[19]   input     1724.640 0.360  Metal2
+bist_din[45]   input     1730.400 0.360  Metal2
+bist_din[37]   input     1731.360 0.360  Metal2
+bist_din[42]   input     1732.320 0.360  Metal2
+bist_din[32]   input     1738.080 0.360  Metal2
+bist_din[21]   input     1739.040 0.360  Metal2
+bist_din[44]   input     1749.600 0.360  Metal2
+bist_din[25]   input     1755.360 0.360  Metal2
+bist_din[41]   input     1760.160 0.360  Metal2
+bist_din[28]   input     1767.840 0.360  Metal2
+bist_din[35]   input     1772.640 0.360  Metal2
+bist_din[22]   input     1773.600 0.360  Metal2
+bist_din[30]   input     1779.360 0.360  Metal2
+============== ========= ======== ====== ======
+
+East edge, 67 pins
+^^^^^^^^^^^^^^^^^^
+
+================ ========= ======== ======= ======
+Pin              Direction x (um)   y (um)  Layer
+================ ========= ======== ======= ======
+m_axis_tdata[45] output    2449.560 424.620 Metal3
+m_axis_tdata[46] output    2449.560 426.300 Metal3
+m_axis_tdata[50] output    2449.560 427.980 Metal3
+m_axis_tdata[52] output    2449.560 428.820 Metal3
+m_axis_tdata[53] output    2449.560 429.660 Metal3
+m_axis_tdata[47] output    2449.560 432.180 Metal3
+m_axis_tdata[51] output    2449.560 433.860 Metal3
+m_axis_tdata[63] output    2449.560 441.420 Metal3
+m_axis_tdata[48] output    2449.560 442.260 Metal3
+m_axis_tdata[61] output    2449.560 446.460 Metal3
+m_axis_tdata[59] output    2449.560 456.540 Metal3
+m_axis_tdata[43] output    2449.560 457.380 Metal3
+m_axis_tdata[49] output    2449.560 459.900 Metal3
+m_axis_tdata[57] output    2449.560 469.140 Metal3
+m_axis_tdata[56] output    2449.560 482.580 Metal3
+m_axis_tdata[40] output    2449.560 485.100 Metal3
+m_axis_tdata[62] output    2449.560 496.860 Metal3
+m_axis_tdata[25] output    2449.560 497.700 Metal3
+m_axis_tdata[54] output    2449.560 498.540 Metal3
+m_axis_tdata[38] output    2449.560 501.900 Metal3
+m_axis_tdata[60] output    2449.560 502.740 Metal3
+m_axis_tdata[37] output    2449.560 503.580 Metal3
+m_axis_tdata[55] output    2449.560 504.420 Metal3
+m_axis_tdata[27] output    2449.560 506.100 Metal3
+m_axis_tdata[39] output    2449.560 508.620 Metal3
+m_axis_tdata[29] output    2449.560 510.300 Metal3
+m_axis_tdata[41] output    2449.560 511.980 Metal3
+m_axis_tdata[42] output    2449.560 515.340 Metal3
+m_axis_tdata[28] output    2449.560 518.700 Metal3
+m_axis_tdata[58] output    2449.560 523.740 Metal3
+m_axis_tdata[30] output    2449.560 524.580 Metal3
+m_axis_tdata[34] output    2449.560 527.100 Metal3
+m_axis_tdata[36] output    2449.560 528.780 Metal3
+m_axis_tdata[26] output    2449.560 530.460 Metal3
+m_axis_tdata[35] output    2449.560 531.300 Metal3
+m_axis_tdata[33] output    2449.560 533.820 Metal3
+m_axis_tdata[9]  output    2449.560 535.500 Metal3
+m_axis_tdata[14] output    2449.560 547.260 Metal3
+m_axis_tdata[10] output    2449.560 548.100 Metal3
+m_axis_tdata[32] output    2449.560 552.300 Metal3
+m_axis_tdata[31] output    2449.560 553.140 Metal3
+m_axis_tdata[15] output    2449.560 553.980 Metal3
+m_axis_tdata[11] output    2449.560 559.860 Metal3
+m_axis_tdata[12] output    2449.560 560.700 Metal3
+m_axis_tdata[13] output    2449.560 564.900 Metal3
+m_axis_tdata[44] output    2449.560 691.740 Metal3
+m_axis_tlast     output    2449.560 795.060 Metal3
+m_axis_tready    input     2449.560 802.620 Metal3
+m_axis_tvalid    output    2449.560 803.460 Metal3
+m_axis_tdata[0]  output    2449.560 846.300 Metal3
+m_axis_tdata[8]  output    2449.560 847.140 Metal3
+m_axis_tdata[7]  output    2449.560 847.980 Metal3
+m_axis_tdata[6]  output    2449.560 848.820 Metal3
+m_axis_tdata[5]  output    2449.560 849.660 Metal3
+m_axis_tdata[4]  output    2449.560 850.500 Metal3
+m_axis_tdata[3]  output    2449.560 851.340 Metal3
+m_axis_tdata[2]  output    2449.560 852.180 Metal3
+m_axis_tdata[24] output    2449.560 853.020 Metal3
+m_axis_tdata[23] output    2449.560 853.860 Metal3
+m_axis_tdata[22] output    2449.560 854.700 Metal3
+m_axis_tdata[21] output    2449.560 855.540 Metal3
+m_axis_tdata[20] output    2449.560 856.380 Metal3
+m_axis_tdata[1]  output    2449.560 857.220 Metal3
+m_axis_tdata[19] output    2449.560 858.060 Metal3
+m_axis_tdata[18] output    2449.560 858.900 Metal3
+m_axis_tdata[17] output    2449.560 859.740 Metal3
+m_axis_tdata[16] output    2449.560 860.580 Metal3
+================ ========= ======== ======= ======
+
+Supply straps
+^^^^^^^^^^^^^
+
+=== ========= ====== ========== ========== ============ =========== ==================
+Net Layer     Straps Width (um) Pitch (um) First x (um) Last x (um) y (um)
+=== ========= ====== ========== ========== ============ =========== ==================
+VSS TopMetal1 32     2.200      75.600     23.680       2367.280    10.710 to 1633.180
+VDD TopMetal1 32     2.200      75.600     61.480       2405.080    11.120 to 1633.590
+=== ========= ====== ========== ========== ============ =========== ==================
+
+.. pin table end

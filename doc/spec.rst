@@ -527,6 +527,56 @@ slot) and the selector list scale with it. The first synthesis of the whole
 block with ``TAPS`` = 16 gave 78,434 logic cells (buffers and ties aside)
 and 9,810 flops, and ``TAPS`` = 12 gave 75,892 cells and 8,820 flops (run
 record "First synthesis and the choice of TAPS"). Both lie far above the
-planned 31,000 cells, mostly because of the RLS engine's four 24x24
-multipliers and the per-slot trajectory adders, so ``TAPS`` is 12, the
-value nearest the plan. A set is then 7 beats and leaves every 7 cycles.
+requirements' estimate of about 31,000 cells, so ``TAPS`` is 12, the value
+nearest it. A set is then 7 beats and leaves every 7 cycles.
+
+The flow synthesizes the block flat, so the units are counted in a second
+synthesis of the frozen RTL with the same settings (slang front end, ABC
+area script, slow-corner Liberty, SRAMs as black boxes) that keeps every
+module whole (``SYNTH_HIERARCHICAL``). Cells leave out the buffers, which
+the floorplan step removes (``REMOVE_ABC_BUFFERS``), the tie cells and the
+SRAM macros, and the area is that of the counted cells. A unit inside
+another unit has its own row, so the divider is not counted in the RLS
+engine. Any other module counts with the unit around it, for example the
+16 lanes and the lane clock gate with the correlator.
+
+========================================================== ======= ====== ==========
+Unit                                                       Cells   Flops  Area (um2)
+========================================================== ======= ====== ==========
+``axis_ingress``                                             1,046    227     17,807
+``ring_ctrl``                                                2,813    437     42,051
+``corr_array`` with 16 ``corr_lane``                        14,440  1,031    172,036
+``tap_select``                                              11,073    964    135,414
+``rls_engine`` without the divider                          28,730  1,807    342,541
+``nr_divider``                                               2,108    103     22,348
+``traj_gen``                                                16,067  3,144    265,115
+``axis_egress``                                              1,237    240     20,080
+``apb_regs``                                                   490     71      7,160
+``cfg_sync``                                                   782    195     13,982
+``bist_mux``                                                 1,183    168     16,321
+``sram_512x64``, five wrappers                               3,110  1,015     64,946
+``sram_256x64``                                                618    202     12,919
+clock mux, reset synchronizers and registers at the top         18     12        646
+sum of the units                                            83,715  9,616  1,133,363
+flat netlist of the flow                                    72,560  9,285  1,032,109
+========================================================== ======= ====== ==========
+
+The RLS engine and its divider take 37% of the units' cells, the
+trajectory generator 19%, the correlator 17% and the selector 13%.
+
+The units add up to 15% more than the flat netlist, because each unit is
+mapped on its own and a constant or an unread output at its boundary is
+not optimized away. For example, ``A_BM`` is tied high on the ring and
+history macros, so the flat netlist drops the 64 byte-mask flops of each of
+those five wrappers (320 flops), while the units keep them. The table gives
+each unit's share, and the flat count is the size of the block. The flow's
+synthesis report lists 150,868 cells for that netlist, of which 78,300 are
+buffers, 2 are ties and 6 are SRAMs.
+
+The planned size is therefore corrected to 72,600 cells, 2.3 times the
+requirements' estimate of about 31,000. Nothing was cut from the function
+and nothing was added to reach a figure. ``make unit-cells`` runs both
+syntheses and writes the table for each netlist to
+``build/units/unit_cells.txt``. The figures above are from that run on the
+frozen RTL with the synthesis settings of commit 39d4e78, whose flat
+netlist is the one of the flow.

@@ -240,13 +240,19 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+# A routed wire is read with the decoder, since dbWire has no shape list in Tcl. The layer that
+# the decoder holds after each step covers both wire segments and the far side of each via.
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
     continue
   }
-  foreach shape [[$net getWire] getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > [$max_layer getRoutingLevel]} {
+  $decoder begin [$net getWire]
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > [$max_layer getRoutingLevel]} {
       lappend high_signal [$net getName]
+      break
     }
   }
 }
@@ -330,15 +336,79 @@ proc scan_successor {net end depth} {
   return {}
 }
 
+# Clock ports behind a clock pin, through the tree's buffers, the clock gates and the clock mux
+proc clock_ports {net depth} {
+  set ports {}
+  foreach bterm [$net getBTerms] {
+    lappend ports [$bterm getName]
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    switch -glob [[$inst getMaster] getName] {
+      sg13g2_buf_* - sg13g2_inv_* - sg13g2_dlygate* { set inputs A }
+      sg13g2_slgcp_* - sg13g2_lgcp_* { set inputs CLK }
+      sg13g2_mux2_* { set inputs {A0 A1} }
+      default { set inputs {} }
+    }
+    if {$inputs eq "" || $depth == 0} {
+      lappend ports "cell [$inst getName]"
+      continue
+    }
+    foreach pin $inputs {
+      set input [[$inst findITerm $pin] getNet]
+      if {$input eq "NULL"} {
+        lappend ports "open [$inst getName]/$pin"
+      } else {
+        lappend ports {*}[clock_ports $input [expr {$depth - 1}]]
+      }
+    }
+  }
+  return [lsort -unique $ports]
+}
+
+# Greedy nearest-neighbour path through the points from the first one, in database units
+proc nearest_neighbour_length {points} {
+  lassign [lindex $points 0] x y
+  set remaining [lrange $points 1 end]
+  set total 0
+  while {[llength $remaining] > 0} {
+    set best -1
+    set best_distance 0
+    set index 0
+    foreach point $remaining {
+      lassign $point px py
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {$best < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    lassign [lindex $remaining $best] x y
+    set remaining [lreplace $remaining $best $best]
+    incr total $best_distance
+  }
+  return $total
+}
+
+# Each chain is traced from scan_in to scan_out. Its last flop must be clocked by clk alone, since
+# scan_out is timed on clk in every mode and a flop behind the clock mux runs on pclk in the
+# functional mode.
+# A chain is taken to follow placement when its flop-to-flop wire is at most twice a greedy
+# nearest-neighbour path through the same flops from the same first flop. The stitcher's zigzag
+# lands at 1.3 to 1.7 times that path after placement, a chain in netlist order above 4.
+set order_limit 2.0
 set lengths {}
 set chain 0
 while {[set scan_in [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set net [$scan_in getNet]
-  set length 0
-  set last ""
+  set members {}
   set reaches_out 0
-  while {$net ne "NULL" && $length <= $scan_flops} {
+  while {$net ne "NULL" && [llength $members] <= $scan_flops} {
     lassign [scan_successor $net $scan_out 32] kind object
     if {$kind eq "end"} {
       set reaches_out 1
@@ -347,14 +417,41 @@ while {[set scan_in [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
     if {$kind ne "flop"} {
       break
     }
-    set last $object
-    incr length
-    set net [[$last findITerm Q] getNet]
+    lappend members $object
+    set net [[$object findITerm Q] getNet]
   }
-  set first_stage [expr {$last ne "" && [string match *.meta* [$last getName]]}]
-  result "chain $chain" [expr {$length > 0 && $reaches_out && !$first_stage}] \
-    "$length flops, reaches scan_out $reaches_out, ends on a first synchronizer stage $first_stage"
+  set length [llength $members]
+  result "chain $chain" [expr {$length > 0 && $reaches_out}] "$length flops, reaches scan_out $reaches_out"
   lappend lengths $length
+  if {$length == 0} {
+    incr chain
+    continue
+  }
+
+  set last [lindex $members end]
+  set first_stage [string match *.meta* [$last getName]]
+  set clock_net [[$last findITerm CLK] getNet]
+  set sources [expr {$clock_net eq "NULL" ? "open" : [clock_ports $clock_net 64]}]
+  result "chain $chain end" [expr {!$first_stage && $sources eq "clk"}] \
+    "[$last getName], clocked from [join $sources {, }], first synchronizer stage $first_stage"
+
+  set points {}
+  set wire 0
+  foreach flop $members {
+    set box [$flop getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[llength $points] > 0} {
+      lassign [lindex $points end] previous_x previous_y
+      incr wire [expr {abs($x - $previous_x) + abs($y - $previous_y)}]
+    }
+    lappend points [list $x $y]
+  }
+  set estimate [nearest_neighbour_length $points]
+  set ratio [expr {$estimate > 0 ? double($wire) / $estimate : 0.0}]
+  result "chain $chain order" [expr {$ratio <= $order_limit}] \
+    [format "%.1f mm flop to flop, nearest-neighbour path %.1f mm, ratio %.2f, limit %.1f" \
+      [expr {$wire / 1000.0 / $dbu}] [expr {$estimate / 1000.0 / $dbu}] $ratio $order_limit]
   incr chain
 }
 set stitched [tcl::mathop::+ 0 {*}$lengths]

@@ -127,3 +127,95 @@ scheme = "qualified"
 from = ["u_cfg_sync.status_hold_reg"]
 to = ["u_cfg_sync.status"]
 reason = "the status holding register is stable while the status request is open, and STATUS loads only when the synchronized request is seen"
+
+# Faults for the own floorplan, clock, scan shift and reset checks
+[[fault]]
+name = "sram_off_its_stack"
+build = """
+openroad -exit -no_init -threads 4 <<'EOF'
+read_db $results/3_3_place_gp.odb
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[string match u_cir.* [$inst getName]] && [[$inst getMaster] isBlock]} {
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x + 60 * [$block getDbUnitsPerMicron]}] $y
+    $inst setPlacementStatus FIRM
+  }
+}
+write_db $results/3_3_place_gp.odb
+EOF
+"""
+command = "FLOORPLAN_ODB=$results/2_floorplan.odb PLACED_ODB=$results/3_3_place_gp.odb openroad -exit -no_init -threads 4 flow/check_floorplan.tcl"
+says = "FAIL macro u_cir stack"
+needs = ["$results/2_floorplan.odb", "$results/3_3_place_gp.odb"]
+
+[[fault]]
+name = "delay_cell_at_clock_root"
+build = """
+openroad -exit -no_init -threads 4 <<'EOF'
+read_db $results/6_final.odb
+foreach load [[[ord::get_db_block] findNet clk] getITerms] {
+  [$load getInst] swapMaster [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+}
+write_db $results/6_final.odb
+EOF
+"""
+command = "CHECK_CORNER=slow CTS_ODB=$results/6_final.odb CHECK_SPEF=$results/6_final.spef openroad -exit -no_init -threads 4 flow/check_clock.tcl"
+says = "FAIL slow latency"
+needs = ["$results/6_final.odb", "$results/6_final.spef"]
+
+[[fault]]
+name = "clock_gate_closed_in_shift"
+build = """
+openroad -exit -no_init -threads 4 <<'EOF'
+read_db $results/3_place.odb
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+    set gate $inst
+    break
+  }
+}
+set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tielo] fault_tie]
+set low [odb::dbNet_create $block fault_low]
+[$tie findITerm L_LO] connect $low
+[$gate findITerm SCE] disconnect
+[$gate findITerm SCE] connect $low
+write_db $results/3_place.odb
+EOF
+"""
+command = "SCAN_ODB=$results/3_place.odb tests/scan_shift/run.sh"
+says = "scan_shift: FAIL"
+needs = ["$results/3_place.odb"]
+
+[[fault]]
+name = "output_valid_not_reset"
+build = "sed -i \"s/m_axis_tvalid <= 1'b0;/m_axis_tvalid <= m_axis_tvalid;/\" rtl/axis_egress.sv && grep -q 'm_axis_tvalid <= m_axis_tvalid;' rtl/axis_egress.sv"
+command = "tests/reset_xprop/run.sh"
+says = "reset_xprop: FAIL"
+
+# Hand-off views committed by make views-commit
+[[rebuilt]]
+committed = "views/hamal_cht.lef"
+built = "build/views/hamal_cht.lef"
+
+[[rebuilt]]
+committed = "views/hamal_cht_*.lib"
+built = "build/views/hamal_cht_*.lib"
+
+[[rebuilt]]
+committed = "views/hamal_cht_*.sdc"
+built = "build/views/hamal_cht_*.sdc"
+
+[[rebuilt]]
+committed = "views/clock_latency.txt"
+built = "build/views/clock_latency.txt"
+
+# A tap output pin moved to the west edge of the abstract
+[[fault]]
+name = "view_pin_moved"
+build = "sed -i '/^  PIN m_axis_tlast$/,/^  END m_axis_tlast$/s/RECT .*/RECT  0 400 0.72 400.2 ;/' build/views/hamal_cht.lef && grep -q 'RECT  0 400 0.72 400.2 ;' build/views/hamal_cht.lef"
+command = "make check-views"
+says = "m_axis_tlast is on the west edge, planned east"
+needs = ["build/views/hamal_cht.v", "build/flow/results/ihp-sg13g2/hamal_cht/base/6_final.odb"]
