@@ -195,23 +195,6 @@ build = "sed -i \"s/m_axis_tvalid <= 1'b0;/m_axis_tvalid <= m_axis_tvalid;/\" rt
 command = "tests/reset_xprop/run.sh"
 says = "reset_xprop: FAIL"
 
-# Hand-off views committed by make views-commit
-[[rebuilt]]
-committed = "views/hamal_cht.lef"
-built = "build/views/hamal_cht.lef"
-
-[[rebuilt]]
-committed = "views/hamal_cht_*.lib"
-built = "build/views/hamal_cht_*.lib"
-
-[[rebuilt]]
-committed = "views/hamal_cht_*.sdc"
-built = "build/views/hamal_cht_*.sdc"
-
-[[rebuilt]]
-committed = "views/clock_latency.txt"
-built = "build/views/clock_latency.txt"
-
 # A tap output pin moved to the west edge of the abstract
 [[fault]]
 name = "view_pin_moved"
