@@ -23,6 +23,9 @@ eco0         7922b82   route    -1.91      -61.84    0.00      0        0      n
 signoff1     66df4eb   signoff  -0.100     -0.150    -0.027    0        0      2,335,579      signoff_first.rst
 signoff2     5f9b562   signoff  +0.093     0.000     +0.008    0        0      1,504,040      signoff_second.rst (cell area)
 signoff3     03e34cf   signoff  n/a        n/a       -0.099    0        0      n/a            signoff_second.rst (not kept)
+rtl-a        278d067   synth    n/a        n/a       n/a       n/a      n/a    1,052,245      rtl_names.rst (rtl fails)
+rtl-b        278d067   synth    n/a        n/a       n/a       n/a      n/a    1,032,588      rtl_names.rst (rtl passes, kept)
+rtl-c        278d067   synth    n/a        n/a       n/a       n/a      n/a    1,047,353      rtl_names.rst (rtl passes)
 ============ ========= ======== ========== ========= ========= ======== ====== ============== ================================
 
 Area is the logic cell area for synthesis (buffers and ties aside) and
