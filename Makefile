@@ -10,7 +10,7 @@ FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/hamal_cht/base
 FLOW_VARS = $(FLOW_WORK)/objects/ihp-sg13g2/hamal_cht/base/vars.sh
 CHECK = openroad -exit -no_init -threads 8
 
-.PHONY: synth floorplan place cts route final views check-clock check-clock-final check-floorplan eco-trial ci-flow cases model-check test function \
+.PHONY: synth floorplan place cts route final views check-clock check-clock-final check-floorplan ci-flow cases model-check test function \
   early ci reset-xprop scan-shift signoff
 
 # Physical flow
@@ -41,18 +41,6 @@ cts:
 
 route:
 	$(ORFS) route
-
-# Repair round on extracted parasitics, tried on a copy of the routed block in build/eco. It is
-# not part of the flow yet: its first trial mended hold and broke setup (runs/eco_first.rst).
-ECO_WORK = $(CURDIR)/build/eco
-ECO_RESULTS = $(ECO_WORK)/results/ihp-sg13g2/hamal_cht/base
-eco-trial:
-	rm -rf $(ECO_WORK)
-	mkdir -p $(ECO_RESULTS) $(ECO_WORK)/reports/ihp-sg13g2/hamal_cht/base
-	cp -a $(FLOW_WORK)/objects $(FLOW_WORK)/logs $(ECO_WORK)/
-	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/
-	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ECO_WORK) \
-	  POST_FILLCELL_TCL=$(CURDIR)/flow/eco.tcl do-5_3_fillcell
 
 # Density fill, final report with extraction, netlist and GDS
 final:

@@ -94,3 +94,5 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 # Decap cells are left out of the fill: the supply is checked for static drop only, and the
 # fill cells alone keep the rows continuous.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# Repair round on the extracted routed block, as the fill step's hook
+export POST_FILLCELL_TCL = $(FLOW_DIR)/eco.tcl

@@ -1,25 +1,33 @@
 # Repair round on the routed block
 
-# The flow's last timing repair works on global-route parasitics. On the routed block the
-# extraction shows a few SRAM inputs short of hold at the fast corner and a few long nets over the
-# slew and capacitance limits, so one more round runs here on extracted parasitics: repair, then
-# detailed placement and an incremental route of the nets whose cells were added, moved or resized.
-# It runs as the fill step's hook (make eco-trial), after the fill cells are placed, and writes
-# the stage's database again.
+# The flow's last timing repair works on global-route parasitics. signoff4 found five setup paths
+# at func slow up to 0.28 ns short, each through weak fanout buffers with 1 ns edges, and the
+# u_ring3 SRAM clock 0.03 ns past the skew limit behind a long wire between its two clock buffers.
+# This round runs on the routed block with extracted parasitics. It resizes cells on the failing
+# setup paths, moves each tap-side SRAM clock buffer to the middle of its wires, repairs hold, and
+# routes the nets that changed again. On a copy of signoff4 it took func slow setup to +0.399 ns and
+# the skew only to 0.615 ns. It runs as the fill step's hook, so the flow's finish step writes the
+# final database, netlist and GDS from its result.
 set block [ord::get_db_block]
-
-# Extracted parasitics for both corners
-set spef $::env(RESULTS_DIR)/5_3_eco.spef
 set routed $::env(RESULTS_DIR)/5_2_route.odb
-exec env EXTRACT_ODB=$routed EXTRACT_SPEF=$spef $::env(OPENROAD_EXE) -exit -no_init \
-  $::env(FLOW_DIR)/extract.tcl >@ stdout 2>@ stderr
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
+
+# Extraction in a session of its own
+# The kit's pattern rules are nominal, so the slow and fast corners scale the capacitance by 1.12
+# and 0.88, as sign-off does.
+proc extract_corners {odb} {
+  foreach {corner factor} {slow 1.12 fast 0.88} {
+    set spef $::env(RESULTS_DIR)/eco_$corner.spef
+    exec env EXTRACT_ODB=$odb EXTRACT_SPEF=$spef EXTRACT_CAP_FACTOR=$factor \
+      $::env(OPENROAD_EXE) -exit -no_init $::env(FLOW_DIR)/extract.tcl >@ stdout 2>@ stderr
+    read_spef -corner $corner $spef
+  }
 }
+extract_corners $routed
 report_wns -max
+report_tns -max
 report_wns -min
 
-# Cells before the repair
+# Cells before the round
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -27,10 +35,37 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0
-# Same hold margin as the flow's earlier repairs (HOLD_SLACK_MARGIN, not passed to this stage)
-repair_timing -hold -hold_margin 0.05
+
+# SRAM clock wires
+# The tap-side SRAM clock buffer moves to the middle of its two wires, between the tap's driver and
+# the buffer at the clock pin, when they are over 200 um apart.
+foreach buffer [$block getInsts] {
+  if {![string match clkbuf_sram_u_* [$buffer getName]] || [string match clkbuf_sram_pin_* [$buffer getName]]} {
+    continue
+  }
+  set label [string range [$buffer getName] [string length clkbuf_sram_] end]
+  set pin_buffer [$block findInst clkbuf_sram_pin_$label]
+  set driver ""
+  foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$pin_buffer eq "NULL" || $driver eq ""} {
+    continue
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  lassign [$pin_buffer getLocation] pin_x pin_y
+  if {abs($driver_x - $pin_x) + abs($driver_y - $pin_y) < [ord::microns_to_dbu 200]} {
+    continue
+  }
+  $buffer setLocation [expr {($driver_x + $pin_x) / 2}] [expr {($driver_y + $pin_y) / 2}]
+  utl::report "[$buffer getName] moved to the middle of its clock wires"
+}
+
+# Setup by resizing only, then hold
+repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap" -skip_buffering -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
 detailed_placement
 check_placement
 
@@ -55,7 +90,7 @@ dict for {name net} $changed_nets {
     odb::dbWire_destroy $wire
   }
 }
-puts "ECO: [dict size $changed_nets] nets to route again"
+utl::report "ECO: [dict size $changed_nets] nets to route again"
 
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
@@ -73,11 +108,7 @@ global_connect
 orfs_write_db $::env(RESULTS_DIR)/5_3_fillcell.odb
 
 # Slack after the round, on a new extraction of the written database
-exec env EXTRACT_ODB=$::env(RESULTS_DIR)/5_3_fillcell.odb EXTRACT_SPEF=$spef $::env(OPENROAD_EXE) -exit -no_init \
-  $::env(FLOW_DIR)/extract.tcl >@ stdout 2>@ stderr
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
-}
+extract_corners $::env(RESULTS_DIR)/5_3_fillcell.odb
 report_wns -max
 report_tns -max
 report_wns -min
