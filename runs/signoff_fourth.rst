@@ -6,7 +6,7 @@ the flow with the closure changes of 39d4e78 to 4349b16 (register names
 kept through synthesis, chains ending on clk flops with buffered scan
 ports, SRAM clock pin buffers, leaf buffers for trunk-hung registers, a
 second electrical and timing repair at global routing, hold margin
-0.15 ns, slew margin 35%). The flow took 1 h 55 min to the GDS, with 0
+0.15 ns, slew margin 35%). The flow took about 1 h 35 min to the GDS, with 0
 router violations and 0 antenna violations.
 
 Sign-off
