@@ -26,6 +26,11 @@ signoff3     03e34cf   signoff  n/a        n/a       -0.099    0        0      n
 rtl-a        278d067   synth    n/a        n/a       n/a       n/a      n/a    1,052,245      rtl_names.rst (rtl fails)
 rtl-b        278d067   synth    n/a        n/a       n/a       n/a      n/a    1,032,588      rtl_names.rst (rtl passes, kept)
 rtl-c        278d067   synth    n/a        n/a       n/a       n/a      n/a    1,047,353      rtl_names.rst (rtl passes)
+grt-t1       39d4e78   grt      n/a        n/a       n/a       n/a      n/a    n/a            signoff3_causes.rst (EST-0104)
+grt-t2       bbdc3e5   grt      -0.71      n/a       0.00      0        n/a    n/a            signoff3_causes.rst
+grt-t3       4349b16   grt      0.00       0.00      0.00      0        n/a    n/a            signoff3_causes.rst
+signoff4     4349b16   signoff  -0.280     -0.560    +0.049    0        0      2,350,730      signoff_fourth.rst
+eco-s4       61b6025   route    +0.399     0.000     +0.044    0        0      2,350,980      signoff_fourth.rst (copy of signoff4)
 ============ ========= ======== ========== ========= ========= ======== ====== ============== ================================
 
 Area is the logic cell area for synthesis (buffers and ties aside) and

@@ -9,51 +9,58 @@ predictor, and sends every body symbol on with a quadratic tap trajectory to
 the equalizer. It holds six single-port SRAMs (four ring banks, the CIR
 memory and the RLS history).
 
-![Routed block](runs/route_second.png)
+![Routed block](runs/route_fourth.png)
 
-The block is **not signed off**. `make signoff` has run end to end on a
-clean checkout of 5f9b562 (run signoff2, runs/signoff_second.rst): setup,
-hold, DRC, LVS, IR drop, power, equivalence and every other group pass
-except three: two SRAM address pins 0.02 ns over their transition limit and
-11 scan ports without a buffer (electrical), one scan chain ending on a
-pclk register (crossings), and the RTL comparison, which cannot pair the
-flops of merged array words (runs/rtl_names.rst). Each miss stands in
-`signoff/pending` with its figure and cause.
-Of the own checks, scan shift, the four-state reset check and the clock
-latency check passed in signoff2; `make check-floorplan` stopped with a
-script error on the routed database (flow/check_floorplan.tcl, line 252: a
-via shape has no layer method), so its final-database result is missing
-and counts as a failure. It passes on the placed database in CI.
+The block is **not signed off**. The latest whole run, signoff4, is
+`make signoff` on a clean checkout of 4349b16 (runs/signoff_fourth.rst).
+Every sign-off group passed there, DRC, LVS, the RTL comparison,
+electrical and crossings among them, except `slack`: five setup endpoints
+at func slow, worst -0.280 ns, behind single-strength fanout buffers. That
+miss stands in `signoff/pending`. The repair round on the routed block
+(flow/eco.tcl), now a stage of the flow, took setup to +0.399 ns on a copy
+of signoff4, where the layout and timing groups all passed, but no whole
+run has included it yet.
 
-RTL freeze is declared at commit aee4480, the last change to `rtl/`. The die
-is 2449.92 x 1644.30 um (4.028 mm2). After the freeze an RTL change needs a
-reason from a report, a review or a failing test.
+Of the own checks in signoff4, the floorplan check on the final database,
+clock insertion delay at both corners and skew at the fast corner passed.
+The slow-corner skew missed: 0.625 ns against 0.6 ns in signoff4 and
+0.615 ns after the repair round, set by the late u_ring3 SRAM clock. Scan
+shift, the four-state reset check and the views check ran after the
+sign-off command in that run (results below).
+
+RTL freeze is declared at commit aee4480, the last change to `rtl/`. The
+outline is fixed at the freeze values in flow/die_size.tcl: die
+2449.92 x 1644.30 um (4.028 mm2), core 2429.76 x 1621.62 um.
 
 ## Targets and results
 
-Figures from `make signoff` on a clean checkout of 66df4eb (run signoff1,
-runs/signoff_first.rst) unless another run is named; signoff2 (5f9b562,
-runs/signoff_second.rst) is the latest whole run.
+Figures from signoff4 (`make signoff` on a clean checkout of 4349b16,
+runs/signoff_fourth.rst) unless another run is named. "Repair copy" is the
+repair round run on a copy of signoff4's routed database at 61b6025, with
+the layout and timing groups of `signoff run --only` on the result
+(build-only, runs/signoff_fourth.rst).
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| clk, slow corner setup | 8.33 ns, 5% OCV, 0.25 ns uncertainty | +0.093 ns, extracted | signoff2, 5f9b562 |
+| clk, slow corner setup | 8.33 ns, 5% OCV, 0.25 ns uncertainty | -0.280 ns, 5 endpoints (open); +0.399 ns on the repair copy | signoff4, 4349b16; repair copy, 61b6025 |
 | divider loop | meets 120 MHz, no exception | +1.75 ns on `u_rls.u_divider.remainder`, OpenSTA on the sign-off run's slow extraction | signoff1, 66df4eb |
-| hold, slow and fast | 50 ps uncertainty | +0.163 ns slow, +0.008 ns fast | signoff2, 5f9b562 |
-| SRAM input hold (R7) | reported at both corners | worst per macro in `clock_latency.txt`: +0.147 ns slow, +0.054 ns fast (u_hist), own estimate on the sign-off extraction | signoff2, 5f9b562 |
+| hold, slow and fast | 50 ps uncertainty | +0.126 ns slow, +0.049 ns fast (every mode) | signoff4, 4349b16 |
+| SRAM input hold (R7) | reported at both corners | worst per macro: +0.107 ns slow, +0.034 ns fast (u_ring3), own check on the sign-off extraction | signoff4, 4349b16 |
 | sustained workload, one set per beat count | `set_cycles - set_beats` = 0 | 7 - 7 = 0 | signoff1, 66df4eb |
 | beats a set | 7 to 13 | 7 (TAPS = 12) | signoff1, 66df4eb |
 | input stall | 0 cycles | 0 | signoff1, 66df4eb |
 | ring deadline, PN945 | 1,400 symbol periods | 897 | signoff1, 66df4eb |
-| clk insertion delay | 2.7 ns, both corners | 2.221 ns slow, 1.073 ns fast (late arrival) | signoff2, 5f9b562 |
-| clk skew | 0.6 ns, both corners | 0.542 ns slow, 0.315 ns fast | signoff2, 5f9b562 |
-| outline | 1.5:1, 54% starting utilization | 2449.92 x 1644.30 um die, core 1.498:1, 54.1% | signoff1, 66df4eb |
-| scan | 8 chains within 10%, shift correct | 8 chains of 1,170 to 1,171 flops, all shift (make scan-shift on the final database) | signoff1, 66df4eb |
-| static IR drop | 3% per rail | 0.11% on VDD, 0.13% on VSS at the workload's power, fed at the block's TopMetal1 pins | signoff1, 66df4eb |
-| DRC, LVS | clean, no waiver | DRC clean in every part of the deck, LVS clean | signoff2, 5f9b562 |
-| routing | no overflow, no router violation | 0 overflow, 0 violations, 0 antenna violations | signoff1, 66df4eb |
-| slew, capacitance, fanout | Liberty's limits, fanout 8 | 2 SRAM address pins at 0.614 and 0.598 ns (limit 0.595); 11 scan ports without a buffer | signoff2, 5f9b562 |
-| size (estimate) | about 31,000 cells | 74,258 logic cells and 9,365 flops in the synthesized netlist, buffers and ties aside (size check passes) | signoff1, 66df4eb |
+| clk insertion delay | 2.7 ns, both corners | 2.337 ns slow, 1.080 ns fast (late arrival with the port buffer) | signoff4, 4349b16 |
+| clk skew | 0.6 ns, both corners | 0.625 ns slow (open), 0.312 ns fast; 0.615 ns slow on the repair copy | signoff4, 4349b16 |
+| clock to balance at the top | measured, in the Liberty models | mean clk latency 1.655 ns slow, 0.747 ns fast; pclk 0.677 and 0.291 ns (views/clock_latency.txt) | repair copy, 61b6025 |
+| outline | 1.5:1, 54% starting utilization | 2449.92 x 1644.30 um die, core 1.498:1, 52.7% with scan at the floorplan (utilization of this netlist in the fixed outline) | signoff4, 4349b16 |
+| scan | 8 chains within 10%, shift correct | 8 chains of 1,160 to 1,161 flops, each ending on a clk flop (own floorplan check on the final database) | signoff4, 4349b16 |
+| static IR drop | 3% per rail | 0.14% on VDD, 0.16% on VSS at the workload's power, fed at the block's TopMetal1 pins | signoff4, 4349b16 |
+| DRC, LVS | clean, no waiver | LVS clean; DRC in the record below | signoff4, 4349b16 |
+| routing | no overflow, no router violation | 0 router violations, 0 antenna violations | signoff4, 4349b16 |
+| slew, capacitance, fanout | Liberty's limits, fanout 8 | all within (electrical passes) | signoff4, 4349b16 |
+| RTL against the final netlist | proved | rtl passes, 30 of 30,458 points on random cycles | signoff4, 4349b16 |
+| size (estimate) | about 31,000 cells | 72,560 logic cells and 9,285 flops in the synthesized netlist, buffers and ties aside; the specification's size section gives each unit | make unit-cells, 39d4e78 |
 
 ## Using it
 
@@ -73,7 +80,10 @@ Verilator, Icarus Verilog, Python 3 with NumPy, and the IHP SG13G2 kit at
 | `make signoff` | the whole sign-off: the flow to GDS, the views, `signoff run` with every group, then the own checks below |
 | `make check-clock` | clk insertion delay and skew over every flop and SRAM clock pin after the tree, slow and fast |
 | `make check-clock-final` | the same on the routed block from the sign-off run's extraction, written to `build/views/clock_latency.txt` |
-| `make check-floorplan` | outline, macros, pins, layers, supply and scan chains of the final database |
+| `make check-floorplan` | outline, macros, pins, layers, supply and scan chains (ends, order, balance) of the final database |
+| `make check-views` | the hand-off views against the final database, the pin plan and the latency report |
+| `make unit-cells` | cells, flops and area of each unit from a hierarchical synthesis |
+| `make pin-table` | rewrites the pin and strap tables of the integration notes from the final database |
 | `make reset-xprop` | four-state Icarus simulation: no control output unknown after reset |
 | `make scan-shift` | shift simulation through all eight chains of a database (`SCAN_ODB`) |
 
