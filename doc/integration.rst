@@ -326,20 +326,22 @@ Open items and limits
 ---------------------
 
 The open sign-off items stand in ``signoff/pending``, which is the current
-list. As of signoff2 they were:
+list. In signoff4 (clean checkout of 4349b16, run record "Fourth sign-off
+and the repair round") the RTL comparison, electrical, crossings and the
+floorplan check on the final database passed, and these stayed open:
 
 =================== ==============================================================================
-Item                State in signoff2
+Item                State in signoff4
 =================== ==============================================================================
-RTL comparison      844 of 9,200 registers and 62 SRAM mask inputs not paired with the RTL, because
-                    synthesis merges the words of unpacked arrays. Equivalence between the
-                    synthesized and final netlists and the gate-level simulations pass.
-electrical          Slew of 0.614 and 0.598 ns at ``u_ring0`` address pins 1 and 2 (limit
-                    0.595 ns), and 11 scan ports without a buffer.
-crossings           Chain 1 ends on the ``pclk`` register ``u_apb.apb_prdata[13]``, so
-                    ``scan_out[1]`` carries a ``pclk`` path in func.
-floorplan check     Stopped with a script error on the routed database, so its result is missing.
+setup, func slow    -0.280 ns on 5 endpoints from ``u_bist.bist_active`` into the 512-word
+                    wrappers. The repair round on the routed block, now part of the flow, took
+                    it to +0.399 ns on a copy of that database, but no whole run includes it yet.
+skew, slow          0.625 ns against 0.6 ns (0.615 ns after the repair round), between the
+                    ``u_ring3`` SRAM clock and the earliest trajectory slot flop.
 =================== ==============================================================================
+
+The committed views come from that repaired copy. Their ``balance``
+figures are 1.655 ns (slow) and 0.747 ns (fast) for ``clk``.
 
 The views and the sign-off have these limits as well.
 
