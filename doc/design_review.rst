@@ -55,3 +55,30 @@ S4   medium   After ``rst_n`` the first frame can start before the           ``s
 S5   medium   BIST writes whole words, so a stuck CIR write-mask bit         ``bist_sel`` 6 and 7 write only the lower or upper half of     bist
               passes the memory test.                                        ``u_cir``.
 ==== ======== ============================================================= ============================================================== ===========================
+
+Closure
+-------
+
+Each class of miss that the whole sign-off runs found, with its fix and the
+run that covers it.
+
+==== ======== ============================================================= ============================================================== ===========================
+ID   Severity Failing case                                                  Fix                                                            Covered by
+==== ======== ============================================================= ============================================================== ===========================
+C1   high     Hold delay cells drive SRAM address pins past their            A second electrical repair after the hold repair at global     signoff4 (electrical)
+              0.595 ns slew limit (signoff2).                                routing, then setup and hold repair again behind it.
+C2   medium   Scan ports unbuffered, since the chains are stitched after     The stitcher buffers each scan port at its pin.                signoff4 (electrical)
+              the flow buffers its ports (signoff2).
+C3   high     A chain ends on a pclk register, so a pclk path reaches a      The stitcher ends every chain on a clk flop; the floorplan     signoff4 (crossings, own
+              clk-timed scan output in func (signoff2).                      check tests chain ends, order and balance.                     floorplan check)
+C4   high     The final netlist does not pair with the RTL: array words      Synthesis maps arrays word by word without widening and       signoff4 (rtl)
+              merged and the selector's state machine recoded (signoff2).    keeps the RTL's state encoding.
+C5   high     An SRAM clock behind a long wire, 0.23 ns of slew at its pin,  A second buffer at each SRAM clock pin.                        signoff4 (hold)
+              raises its hold time past the repaired margin (signoff3).
+C6   medium   Registers hung on clock trunk nets see slow edges and arrive   Each gets a leaf buffer of its own after the tree.             signoff4 (clocks)
+              early (182 ps slew, skew 0.70 ns, signoff3).
+C7   high     Weak fanout buffers on BIST enable paths, 0.28 ns short at     The repair round on the extracted routed block resizes them.   repair copy of signoff4;
+              func slow on the sign-off extraction (signoff4).                                                                             open until a whole run
+C8   medium   Slow skew 0.625 ns: the u_ring3 SRAM clock is 0.15 ns later    Open. The SRAM tap choice must use the measured wire delay.    open
+              than the post-tree estimate (signoff4).
+==== ======== ============================================================= ============================================================== ===========================
