@@ -12,7 +12,7 @@ router violations and 0 antenna violations.
 Sign-off
 --------
 
-Every group ran. All passed except ``slack``::
+Every group ran. All that had finished when this record was written passed except ``slack``; the DRC group was still running::
 
   FAIL  slack        44 of 45 items passed, 507 s
         fail setup/func/slow_1p08V_125C: -0.28004 ns (at least 0),

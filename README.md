@@ -56,7 +56,7 @@ the layout and timing groups of `signoff run --only` on the result
 | outline | 1.5:1, 54% starting utilization | 2449.92 x 1644.30 um die, core 1.498:1, 52.7% with scan at the floorplan (utilization of this netlist in the fixed outline) | signoff4, 4349b16 |
 | scan | 8 chains within 10%, shift correct | 8 chains of 1,160 to 1,161 flops, each ending on a clk flop (own floorplan check on the final database) | signoff4, 4349b16 |
 | static IR drop | 3% per rail | 0.14% on VDD, 0.16% on VSS at the workload's power, fed at the block's TopMetal1 pins | signoff4, 4349b16 |
-| DRC, LVS | clean, no waiver | LVS clean; DRC in the record below | signoff4, 4349b16 |
+| DRC, LVS | clean, no waiver | LVS clean in signoff4; its DRC group (about 2.5 h on the deck's extra rules) had not finished when this table was written, and signoff2's DRC was clean in every part | signoff4, 4349b16; signoff2, 5f9b562 |
 | routing | no overflow, no router violation | 0 router violations, 0 antenna violations | signoff4, 4349b16 |
 | slew, capacitance, fanout | Liberty's limits, fanout 8 | all within (electrical passes) | signoff4, 4349b16 |
 | RTL against the final netlist | proved | rtl passes, 30 of 30,458 points on random cycles | signoff4, 4349b16 |
