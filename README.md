@@ -13,8 +13,9 @@ memory and the RLS history).
 
 The block is **not signed off**. The latest whole run, signoff4, is
 `make signoff` on a clean checkout of 4349b16 (runs/signoff_fourth.rst).
-Every sign-off group passed there, DRC, LVS, the RTL comparison,
-electrical and crossings among them, except `slack`: five setup endpoints
+Every sign-off group that had finished when this was written passed
+there, LVS, the RTL comparison, electrical and crossings among them,
+except `slack` (the DRC group was still running): five setup endpoints
 at func slow, worst -0.280 ns, behind single-strength fanout buffers. That
 miss stands in `signoff/pending`. The repair round on the routed block
 (flow/eco.tcl), now a stage of the flow, took setup to +0.399 ns on a copy
