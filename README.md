@@ -26,8 +26,9 @@ Of the own checks in signoff4, the floorplan check on the final database,
 clock insertion delay at both corners and skew at the fast corner passed.
 The slow-corner skew missed: 0.625 ns against 0.6 ns in signoff4 and
 0.615 ns after the repair round, set by the late u_ring3 SRAM clock. Scan
-shift, the four-state reset check and the views check ran after the
-sign-off command in that run (results below).
+shift, the four-state reset check and the views check run after the
+sign-off command and had not run in signoff4 when this was written; on
+the repaired copy the views check passed.
 
 RTL freeze is declared at commit aee4480, the last change to `rtl/`. The
 outline is fixed at the freeze values in flow/die_size.tcl: die
