@@ -9,7 +9,9 @@ source $::env(FLOW_DIR)/clock_fanout.tcl
 # slew at its clock pin (u_ring3 needed 1.03 ns at slow behind 0.23 ns of slew), and a long wire's
 # slew is what the estimate misses most. The net is chosen to bring the SRAM clock about 0.45 ns
 # ahead of the latest register, which the SRAM read paths gain. The estimate counts 0.1 ns for each
-# buffer and 0.2 ns per mm of wire, and holds only up to 0.8 mm.
+# buffer and 0.4 ns per mm of wire, and holds only up to 0.8 mm. The wire figure is the one measured
+# at sign-off in signoff4, where u_ring3's 0.8 mm and two buffers took 0.51 ns at slow and an
+# estimate of 0.2 ns per mm made that SRAM the latest clock sink.
 set block [ord::get_db_block]
 set sram_lead 0.45
 set latest 0.0
@@ -39,7 +41,7 @@ foreach sram [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
     lassign $tap location arrival
     lassign $location tap_x tap_y
     set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
-    set estimate [expr {$arrival + 0.2 + 0.2 * [ord::dbu_to_microns $distance] / 1000}]
+    set estimate [expr {$arrival + 0.2 + 0.4 * [ord::dbu_to_microns $distance] / 1000}]
     if {$distance <= [ord::microns_to_dbu 800] && $estimate >= $target
         && ($best eq "" || $estimate < [lindex $best 1])} {
       set best [list $net $estimate]
