@@ -12,7 +12,7 @@ router violations and 0 antenna violations.
 Sign-off
 --------
 
-Every group ran. All that had finished when this record was written passed except ``slack``; the DRC group was still running::
+Every group ran. All that had finished when this record was written passed except ``slack``. The DRC group was still running then, and its result, the record file and the own checks that follow the sign-off command (scan shift, four-state reset, views) were lost with the build machine before they were read, so signoff4 has no DRC, scan shift or reset figure::
 
   FAIL  slack        44 of 45 items passed, 507 s
         fail setup/func/slow_1p08V_125C: -0.28004 ns (at least 0),
