@@ -12,9 +12,10 @@ single-port SRAMs. Ports and registers are specified in the interface
 description, and the algorithm, clocking and floorplan in the specification.
 
 The block is not signed off yet. Unless another run is named, figures on
-this page come from signoff2, ``make signoff`` on a clean checkout of
-5f9b562 (run record "Second and third sign-off"), which is the latest whole
-sign-off run. They will be replaced by the figures of the release run.
+this page come from signoff5, ``make signoff`` on a clean checkout of
+5284beb (run record "Fifth sign-off"), which is the latest whole sign-off
+run, and the committed views were built by it. They will be replaced by the
+figures of the release run.
 
 Views
 -----
@@ -94,20 +95,20 @@ of the die, to 9,216 flops and the six SRAM clock pins. The top must
 balance it against the synchronizer and the equalizer. The figure to
 balance to is the ``balance`` line of each corner in the clock latency
 report, the mean latency of the ``clk`` flops from the ``clk`` pin, and the
-port budgets below count from that same mean. The latest sign-off record,
-signoff2, gives the latency as the late arrival at the latest clock pin,
-counted with the port buffer.
+port budgets below count from that same mean. The latest clock pin is
+given as its late arrival, counted with the port buffer.
 
-====== ===================== ========= ========= ========
-Corner Conditions            Latency   Skew      Run
-====== ===================== ========= ========= ========
-slow   1.08 V, 125 C         2.221 ns  0.542 ns  signoff2
-fast   1.32 V, -40 C         1.073 ns  0.315 ns  signoff2
-====== ===================== ========= ========= ========
+====== ===================== ========= ========= ========= ========
+Corner Conditions            Balance   Latest    Skew      Run
+====== ===================== ========= ========= ========= ========
+slow   1.08 V, 125 C         1.665 ns  2.309 ns  0.702 ns  signoff5
+fast   1.32 V, -40 C         0.751 ns  1.095 ns  0.364 ns  signoff5
+====== ===================== ========= ========= ========= ========
 
 The limits are 2.7 ns of insertion delay and 0.6 ns of skew at both
-corners. The release run will give the ``balance`` figure, which replaces
-the latency in this table.
+corners. The slow skew misses the limit (see the open items below), and
+the top should allow for the full spread of 1.355 to 2.057 ns at slow when
+it balances paths into the block's registers and SRAMs.
 
 ``pclk`` runs at 50 MHz and is asynchronous to ``clk``. It enters on the
 south edge and reaches only the APB registers and the APB half of the
@@ -225,9 +226,9 @@ grid, which adds to the block's own.
 =============================== ======================== ========
 Figure                          Value                    Run
 =============================== ======================== ========
-power, sustained PN945 workload 52.8 mW (typical, 1.2 V) signoff2
-static IR drop, ``VDD``         0.13% (1.52 mV)          signoff2
-static IR drop, ``VSS``         0.12% (1.48 mV)          signoff2
+power, sustained PN945 workload 52.6 mW (typical, 1.2 V) signoff5
+static IR drop, ``VDD``         0.15% (1.80 mV)          signoff5
+static IR drop, ``VSS``         0.16% (1.87 mV)          signoff5
 =============================== ======================== ========
 
 The power is that of the bench's sustained PN945 workload at the typical
@@ -236,7 +237,7 @@ delays, so glitch power is left out, and the SRAMs count with the power
 tables of the kit's Liberty views. The figure is therefore an estimate. The
 IR drop was computed with every TopMetal1 strap as an ideal feed. The limit
 of 3% per rail covers the chip's grid and the block together, so the chip's
-drop from its supply to these straps must stay within 2.87% at the block's
+drop from its supply to these straps must stay within 2.84% at the block's
 current of about 44 mA.
 
 Keep-outs
@@ -326,22 +327,20 @@ Open items and limits
 ---------------------
 
 The open sign-off items stand in ``signoff/pending``, which is the current
-list. In signoff4 (clean checkout of 4349b16, run record "Fourth sign-off
-and the repair round") the RTL comparison, electrical, crossings and the
-floorplan check on the final database passed, and these stayed open:
+list. In signoff5 (clean checkout of 5284beb, run record "Fifth sign-off")
+setup and hold at every corner and mode, electrical, LVS, IR drop, the RTL
+comparison and gate-level simulation passed, and this stayed open:
 
 =================== ==============================================================================
-Item                State in signoff4
+Item                State in signoff5
 =================== ==============================================================================
-setup, func slow    -0.280 ns on 5 endpoints from ``u_bist.bist_active`` into the 512-word
-                    wrappers. The repair round on the routed block, now part of the flow, took
-                    it to +0.399 ns on a copy of that database, but no whole run includes it yet.
-skew, slow          0.625 ns against 0.6 ns (0.615 ns after the repair round), between the
-                    ``u_ring3`` SRAM clock and the earliest trajectory slot flop.
+skew, slow          0.702 ns against 0.6 ns over every flop and SRAM clock pin, 0.597 ns over
+                    the flops alone. The ``u_cir`` SRAM clock lands 0.104 ns ahead of the
+                    earliest flop, and about 500 flops of the ring band arrive late.
 =================== ==============================================================================
 
-The committed views come from that repaired copy. Their ``balance``
-figures are 1.655 ns (slow) and 0.747 ns (fast) for ``clk``.
+The committed views come from signoff5. Their ``balance`` figures are
+1.665 ns (slow) and 0.751 ns (fast) for ``clk``.
 
 The views and the sign-off have these limits as well.
 

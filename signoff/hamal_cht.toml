@@ -202,3 +202,20 @@ build = "sed -i '/^  PIN m_axis_tlast$/,/^  END m_axis_tlast$/s/RECT .*/RECT  0 
 command = "make check-views"
 says = "m_axis_tlast is on the west edge, planned east"
 needs = ["build/views/hamal_cht.v", "build/flow/results/ihp-sg13g2/hamal_cht/base/6_final.odb"]
+
+# Committed hand-off views, held equal to those of the build
+[[rebuilt]]
+committed = "views/hamal_cht.lef"
+built = "build/views/hamal_cht.lef"
+
+[[rebuilt]]
+committed = "views/hamal_cht_*.lib"
+built = "build/views/hamal_cht_*.lib"
+
+[[rebuilt]]
+committed = "views/hamal_cht_*.sdc"
+built = "build/views/hamal_cht_*.sdc"
+
+[[rebuilt]]
+committed = "views/clock_latency.txt"
+built = "build/views/clock_latency.txt"

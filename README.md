@@ -9,26 +9,22 @@ predictor, and sends every body symbol on with a quadratic tap trajectory to
 the equalizer. It holds six single-port SRAMs (four ring banks, the CIR
 memory and the RLS history).
 
-![Routed block](runs/route_fourth.png)
+![Routed block](runs/route_fifth.png)
 
-The block is **not signed off**. The latest whole run, signoff4, is
-`make signoff` on a clean checkout of 4349b16 (runs/signoff_fourth.rst).
-Every sign-off group that had finished when this was written passed
-there, LVS, the RTL comparison, electrical and crossings among them,
-except `slack` (the DRC group was still running): five setup endpoints
-at func slow, worst -0.280 ns, behind single-strength fanout buffers. That
-miss stands in `signoff/pending`. The repair round on the routed block
-(flow/eco.tcl), now a stage of the flow, took setup to +0.399 ns on a copy
-of signoff4, where the layout and timing groups all passed, but no whole
-run has included it yet.
+The block is **not signed off**. The latest whole run, signoff5, is
+`make signoff` on a clean checkout of 5284beb (runs/signoff_fifth.rst),
+with the repair round on the routed block (flow/eco.tcl) as a stage of
+the flow. Every sign-off group that had finished when this was written
+passed, setup and hold at every corner and mode, LVS, IR drop, the RTL
+comparison, gate-level simulation and mutants among them. The DRC group
+(about 2.5 h on the deck's extra rules) was still running.
 
-Of the own checks in signoff4, the floorplan check on the final database,
-clock insertion delay at both corners and skew at the fast corner passed.
-The slow-corner skew missed: 0.625 ns against 0.6 ns in signoff4 and
-0.615 ns after the repair round, set by the late u_ring3 SRAM clock. Scan
-shift, the four-state reset check and the views check run after the
-sign-off command and had not run in signoff4 when this was written; on
-the repaired copy the views check passed.
+The own clock check misses the skew at the slow corner: 0.702 ns against
+0.6 ns over every flop and SRAM clock pin, with 0.597 ns over the flops
+alone. The u_cir SRAM clock lands 0.104 ns ahead of the earliest flop, and
+about 500 flops of the ring band arrive late behind tree buffers placed
+across an SRAM row. That miss stands in `signoff/pending` with its three
+attempts. Insertion delay and the fast-corner skew pass.
 
 RTL freeze is declared at commit aee4480, the last change to `rtl/`. The
 outline is fixed at the freeze values in flow/die_size.tcl: die
@@ -36,32 +32,29 @@ outline is fixed at the freeze values in flow/die_size.tcl: die
 
 ## Targets and results
 
-Figures from signoff4 (`make signoff` on a clean checkout of 4349b16,
-runs/signoff_fourth.rst) unless another run is named. "Repair copy" is the
-repair round run on a copy of signoff4's routed database at 61b6025, with
-the layout and timing groups of `signoff run --only` on the result
-(build-only, runs/signoff_fourth.rst).
+Figures from signoff5 (`make signoff` on a clean checkout of 5284beb,
+runs/signoff_fifth.rst) unless another run is named.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| clk, slow corner setup | 8.33 ns, 5% OCV, 0.25 ns uncertainty | -0.280 ns, 5 endpoints (open); +0.399 ns on the repair copy | signoff4, 4349b16; repair copy, 61b6025 |
+| clk, slow corner setup | 8.33 ns, 5% OCV, 0.25 ns uncertainty | +0.228 ns (func; shift and capture +7.82 ns) | signoff5, 5284beb |
 | divider loop | meets 120 MHz, no exception | +1.75 ns on `u_rls.u_divider.remainder`, OpenSTA on the sign-off run's slow extraction | signoff1, 66df4eb |
-| hold, slow and fast | 50 ps uncertainty | +0.126 ns slow, +0.049 ns fast (every mode) | signoff4, 4349b16 |
-| SRAM input hold (R7) | reported at both corners | worst per macro: +0.107 ns slow, +0.034 ns fast (u_ring3), own check on the sign-off extraction | signoff4, 4349b16 |
+| hold, slow and fast | 50 ps uncertainty | +0.314 ns slow, +0.074 ns fast (every mode) | signoff5, 5284beb |
+| SRAM input hold (R7) | reported at both corners | worst per macro: +0.293 ns slow (u_ring0, u_ring3), +0.065 ns fast (u_ring0), own check on the sign-off extraction | signoff5, 5284beb |
 | sustained workload, one set per beat count | `set_cycles - set_beats` = 0 | 7 - 7 = 0 | signoff1, 66df4eb |
 | beats a set | 7 to 13 | 7 (TAPS = 12) | signoff1, 66df4eb |
 | input stall | 0 cycles | 0 | signoff1, 66df4eb |
 | ring deadline, PN945 | 1,400 symbol periods | 897 | signoff1, 66df4eb |
-| clk insertion delay | 2.7 ns, both corners | 2.337 ns slow, 1.080 ns fast (late arrival with the port buffer) | signoff4, 4349b16 |
-| clk skew | 0.6 ns, both corners | 0.625 ns slow (open), 0.312 ns fast; 0.615 ns slow on the repair copy | signoff4, 4349b16 |
-| clock to balance at the top | measured, in the Liberty models | mean clk latency 1.655 ns slow, 0.747 ns fast; pclk 0.677 and 0.291 ns (views/clock_latency.txt) | repair copy, 61b6025 |
+| clk insertion delay | 2.7 ns, both corners | 2.309 ns slow, 1.095 ns fast (late arrival with the port buffer) | signoff5, 5284beb |
+| clk skew | 0.6 ns, both corners | 0.702 ns slow (open; flops alone 0.597 ns), 0.364 ns fast | signoff5, 5284beb |
+| clock to balance at the top | measured, in the Liberty models | mean clk latency 1.665 ns slow, 0.751 ns fast; pclk 0.677 and 0.291 ns (views/clock_latency.txt) | signoff5, 5284beb |
 | outline | 1.5:1, 54% starting utilization | 2449.92 x 1644.30 um die, core 1.498:1, 52.7% with scan at the floorplan (utilization of this netlist in the fixed outline) | signoff4, 4349b16 |
 | scan | 8 chains within 10%, shift correct | 8 chains of 1,160 to 1,161 flops, each ending on a clk flop (own floorplan check on the final database) | signoff4, 4349b16 |
-| static IR drop | 3% per rail | 0.14% on VDD, 0.16% on VSS at the workload's power, fed at the block's TopMetal1 pins | signoff4, 4349b16 |
-| DRC, LVS | clean, no waiver | LVS clean in signoff4; its DRC group (about 2.5 h on the deck's extra rules) had not finished when this table was written, and signoff2's DRC was clean in every part | signoff4, 4349b16; signoff2, 5f9b562 |
-| routing | no overflow, no router violation | 0 router violations, 0 antenna violations | signoff4, 4349b16 |
-| slew, capacitance, fanout | Liberty's limits, fanout 8 | all within (electrical passes) | signoff4, 4349b16 |
-| RTL against the final netlist | proved | rtl passes, 30 of 30,458 points on random cycles | signoff4, 4349b16 |
+| static IR drop | 3% per rail | 0.15% on VDD (1.80 mV), 0.16% on VSS (1.87 mV) at the workload's power, fed at the block's TopMetal1 pins | signoff5, 5284beb |
+| DRC, LVS | clean, no waiver | LVS clean; DRC still running when this table was written (signoff2's DRC was clean in every part) | signoff5, 5284beb; signoff2, 5f9b562 |
+| routing | no overflow, no router violation | 0 router violations, 0 antenna violations after the repair round | signoff5, 5284beb |
+| slew, capacitance, fanout | Liberty's limits, fanout 8 | all within (electrical passes) | signoff5, 5284beb |
+| RTL against the final netlist | proved | rtl passes | signoff5, 5284beb |
 | size (estimate) | about 31,000 cells | 72,560 logic cells and 9,285 flops in the synthesized netlist, buffers and ties aside; the specification's size section gives each unit | make unit-cells, 39d4e78 |
 
 ## Using it
