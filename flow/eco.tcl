@@ -3,11 +3,11 @@
 # The flow's last timing repair works on global-route parasitics. signoff4 found five setup paths
 # at func slow up to 0.28 ns short, each through weak fanout buffers with 1 ns edges, and the
 # u_ring3 SRAM clock 0.03 ns past the skew limit behind a long wire between its two clock buffers.
-# This round runs on the routed block with extracted parasitics. It resizes cells on the failing
-# setup paths, moves each tap-side SRAM clock buffer to the middle of its wires, repairs hold, and
-# routes the nets that changed again. On a copy of signoff4 it took func slow setup to +0.399 ns and
-# the skew only to 0.615 ns. It runs as the fill step's hook, so the flow's finish step writes the
-# final database, netlist and GDS from its result.
+# This round runs on the routed block with extracted parasitics. It moves each tap-side SRAM clock
+# buffer to the middle of its wires, slows any SRAM clock that arrives ahead of every register,
+# resizes cells on the failing setup paths, repairs hold, and routes the nets that changed again.
+# In signoff5 it took func slow setup from -0.57 ns to +0.228 ns at sign-off. It runs as the fill
+# step's hook, so the flow's finish step writes the final database, netlist and GDS from its result.
 set block [ord::get_db_block]
 set routed $::env(RESULTS_DIR)/5_2_route.odb
 
@@ -61,6 +61,35 @@ foreach buffer [$block getInsts] {
   }
   $buffer setLocation [expr {($driver_x + $pin_x) / 2}] [expr {($driver_y + $pin_y) / 2}]
   utl::report "[$buffer getName] moved to the middle of its clock wires"
+}
+
+# SRAM clocks into the register window
+# post_cts.tcl brings each SRAM clock ahead of the registers for the read paths, on an estimate of
+# its wires. In signoff5 that put u_cir's clock 0.10 ns ahead of the earliest register at slow, and
+# the skew over every clock pin to 0.702 ns against 0.6, with 0.597 ns over the registers alone.
+# The read paths kept over 1.3 ns of slack, so the lead is given up where it costs skew. The
+# tap-side buffer, which drives the long wire, is made smaller until the SRAM clock arrives no
+# earlier than the earliest register, and the buffer at the pin keeps the edge sharp. Hold at the
+# SRAM inputs is repaired below.
+set earliest 1e9
+foreach pin [all_registers -clock clk -clock_pins] {
+  if {![string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    set earliest [expr {min($earliest, [get_property $pin arrival_max_rise])}]
+  }
+}
+set smaller {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_1}
+foreach sram [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
+  set label [lindex [split [get_full_name $sram] .] 0]
+  set buffer [$block findInst clkbuf_sram_$label]
+  set clock_pin [get_pins [get_full_name $sram]/A_CLK]
+  set arrival [get_property $clock_pin arrival_max_rise]
+  while {$arrival < $earliest && [dict exists $smaller [[$buffer getMaster] getName]]} {
+    set master [dict get $smaller [[$buffer getMaster] getName]]
+    replace_cell [get_cells clkbuf_sram_$label] $master
+    set arrival [get_property $clock_pin arrival_max_rise]
+  }
+  utl::report [format "%s clock %.3f ns behind %s, earliest register %.3f ns" \
+    $label $arrival [[$buffer getMaster] getName] $earliest]
 }
 
 # Setup by resizing only, then hold

@@ -75,7 +75,9 @@ copy of signoff5's routed database (eco-s5, 4 threads) it chose::
   u_hist clock 1.787 ns behind sg13g2_buf_4, earliest register 1.685 ns
   u_ring2 clock 1.715 ns behind sg13g2_buf_8, earliest register 1.685 ns
 
-These arrivals count the port buffer. The result of the trial is below.
+These arrivals count the port buffer. The trial's route and its
+extraction had not finished when this record was written, so its skew and
+slack are not known yet, and no whole run includes the step.
 
 Open
 ----
