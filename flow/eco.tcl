@@ -65,16 +65,21 @@ foreach buffer [$block getInsts] {
 
 # SRAM clocks into the register window
 # post_cts.tcl brings each SRAM clock ahead of the registers for the read paths, on an estimate of
-# its wires. In signoff5 that put u_cir's clock 0.10 ns ahead of the earliest register at slow, and
+# its wires. In signoff5 that put u_cir's clock 0.104 ns ahead of the earliest register at slow, and
 # the skew over every clock pin to 0.702 ns against 0.6, with 0.597 ns over the registers alone.
 # The read paths kept over 1.3 ns of slack, so the lead is given up where it costs skew. The
-# tap-side buffer, which drives the long wire, is made smaller until the SRAM clock arrives no
-# earlier than the earliest register, and the buffer at the pin keeps the edge sharp. Hold at the
-# SRAM inputs is repaired below.
+# tap-side buffer, which drives the long wire, is made smaller until the SRAM clock arrives 0.03 ns
+# after the earliest register, and the buffer at the pin keeps the edge sharp. A clock pin's
+# arrival is the mean of its early and late arrival, as in the clock check, since the late arrival
+# alone left u_cir 0.02 ns ahead in a trial on a copy of signoff5. Hold at the SRAM inputs is
+# repaired below.
+proc clock_arrival {pin} {
+  return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+}
 set earliest 1e9
 foreach pin [all_registers -clock clk -clock_pins] {
   if {![string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
-    set earliest [expr {min($earliest, [get_property $pin arrival_max_rise])}]
+    set earliest [expr {min($earliest, [clock_arrival $pin])}]
   }
 }
 set smaller {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_1}
@@ -82,11 +87,11 @@ foreach sram [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
   set label [lindex [split [get_full_name $sram] .] 0]
   set buffer [$block findInst clkbuf_sram_$label]
   set clock_pin [get_pins [get_full_name $sram]/A_CLK]
-  set arrival [get_property $clock_pin arrival_max_rise]
-  while {$arrival < $earliest && [dict exists $smaller [[$buffer getMaster] getName]]} {
+  set arrival [clock_arrival $clock_pin]
+  while {$arrival < $earliest + 0.03 && [dict exists $smaller [[$buffer getMaster] getName]]} {
     set master [dict get $smaller [[$buffer getMaster] getName]]
     replace_cell [get_cells clkbuf_sram_$label] $master
-    set arrival [get_property $clock_pin arrival_max_rise]
+    set arrival [clock_arrival $clock_pin]
   }
   utl::report [format "%s clock %.3f ns behind %s, earliest register %.3f ns" \
     $label $arrival [[$buffer getMaster] getName] $earliest]

@@ -32,6 +32,7 @@ grt-t3       4349b16   grt      0.00       0.00      0.00      0        n/a    n
 signoff4     4349b16   signoff  -0.280     -0.560    +0.049    0        0      2,350,730      signoff_fourth.rst
 eco-s4       61b6025   route    +0.399     0.000     +0.044    0        0      2,350,980      signoff_fourth.rst (copy of signoff4)
 signoff5     5284beb   signoff  +0.228     0.000     +0.074    0        0      2,347,300      signoff_fifth.rst (skew 0.702 ns)
+eco-s5       ea1d1f3   route    0.00       0.00      0.00      0        0      n/a            signoff_fifth.rst (copy of signoff5, skew 0.611 ns)
 ============ ========= ======== ========== ========= ========= ======== ====== ============== ================================
 
 Area is the logic cell area for synthesis (buffers and ties aside) and

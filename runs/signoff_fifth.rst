@@ -75,9 +75,32 @@ copy of signoff5's routed database (eco-s5, 4 threads) it chose::
   u_hist clock 1.787 ns behind sg13g2_buf_4, earliest register 1.685 ns
   u_ring2 clock 1.715 ns behind sg13g2_buf_8, earliest register 1.685 ns
 
-These arrivals count the port buffer. The trial's route and its
-extraction had not finished when this record was written, so its skew and
-slack are not known yet, and no whole run includes the step.
+These arrivals count the port buffer. The trial routed with 0 violations
+and 0 antenna nets, and the round's own extraction gave 0.00 ns of setup
+and hold violation. The clock check on it (``CHECK_SPEF`` set to the
+round's slow and fast extraction)::
+
+  slow SRAM latency: u_cir 1.565, u_hist 1.637, u_ring0 1.956, u_ring1 1.698, u_ring2 1.597, u_ring3 2.162
+  FAIL slow skew: 0.611 ns, limit 0.6 ns
+  PASS fast skew: 0.336 ns, limit 0.6 ns
+
+The step moved u_cir by 0.091 ns and still left it the earliest sink,
+because it compared late arrivals where the clock check takes the mean of
+the early and late arrival. The step now uses the check's figure and aims
+0.03 ns past the earliest register; a second trial on the same copy was
+started with it. Even with every SRAM clock inside the register window,
+the skew cannot fall below the registers' own 0.597 ns, so the ring band
+must be fixed in the tree itself.
+
+================================ ============= ==============
+Figure, slow                     signoff5      trial eco-s5
+================================ ============= ==============
+skew, every clock pin            0.702 ns      0.611 ns
+u_cir SRAM clock                 1.474 ns      1.565 ns
+SRAM input hold, u_cir           +0.502 ns     +0.404 ns
+SRAM input hold, fast, u_ring0   +0.065 ns     +0.065 ns
+================================ ============= ==============
+
 
 Open
 ----
