@@ -68,18 +68,16 @@ foreach buffer [$block getInsts] {
 # its wires. In signoff5 that put u_cir's clock 0.104 ns ahead of the earliest register at slow, and
 # the skew over every clock pin to 0.702 ns against 0.6, with 0.597 ns over the registers alone.
 # The read paths kept over 1.3 ns of slack, so the lead is given up where it costs skew. The
-# tap-side buffer, which drives the long wire, is made smaller until the SRAM clock arrives 0.03 ns
-# after the earliest register, and the buffer at the pin keeps the edge sharp. A clock pin's
-# arrival is the mean of its early and late arrival, as in the clock check, since the late arrival
-# alone left u_cir 0.02 ns ahead in a trial on a copy of signoff5. Hold at the SRAM inputs is
-# repaired below.
-proc clock_arrival {pin} {
-  return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
-}
+# tap-side buffer, which drives the long wire, is made smaller until the SRAM clock's late arrival
+# at slow is 0.1 ns past the earliest register's. The clock check takes the mean of the early and
+# late arrival instead, and the timer's early arrival here is the fast corner's. In a trial on a
+# copy of signoff5 an aim of 0.04 ns past in late arrival left u_cir 0.02 ns ahead in the check's
+# figure, hence the 0.1 ns. The buffer at the pin keeps the edge sharp, and hold at the SRAM inputs
+# is repaired below.
 set earliest 1e9
 foreach pin [all_registers -clock clk -clock_pins] {
   if {![string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
-    set earliest [expr {min($earliest, [clock_arrival $pin])}]
+    set earliest [expr {min($earliest, [get_property $pin arrival_max_rise])}]
   }
 }
 set smaller {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_1}
@@ -87,11 +85,11 @@ foreach sram [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
   set label [lindex [split [get_full_name $sram] .] 0]
   set buffer [$block findInst clkbuf_sram_$label]
   set clock_pin [get_pins [get_full_name $sram]/A_CLK]
-  set arrival [clock_arrival $clock_pin]
-  while {$arrival < $earliest + 0.03 && [dict exists $smaller [[$buffer getMaster] getName]]} {
+  set arrival [get_property $clock_pin arrival_max_rise]
+  while {$arrival < $earliest + 0.1 && [dict exists $smaller [[$buffer getMaster] getName]]} {
     set master [dict get $smaller [[$buffer getMaster] getName]]
     replace_cell [get_cells clkbuf_sram_$label] $master
-    set arrival [clock_arrival $clock_pin]
+    set arrival [get_property $clock_pin arrival_max_rise]
   }
   utl::report [format "%s clock %.3f ns behind %s, earliest register %.3f ns" \
     $label $arrival [[$buffer getMaster] getName] $earliest]

@@ -86,9 +86,12 @@ round's slow and fast extraction)::
 
 The step moved u_cir by 0.091 ns and still left it the earliest sink,
 because it compared late arrivals where the clock check takes the mean of
-the early and late arrival. The step now uses the check's figure and aims
-0.03 ns past the earliest register; a second trial on the same copy was
-started with it. Even with every SRAM clock inside the register window,
+the early and late arrival. A second trial took the mean in the round
+itself, but there the timer's early arrival is the fast corner's, and the
+step changed nothing (u_cir 1.100 ns against 1.036 ns), so that trial was
+stopped. The step now aims the late arrival at slow 0.1 ns past the
+earliest register's, and a third trial on the same copy was started with
+it. Even with every SRAM clock inside the register window,
 the skew cannot fall below the registers' own 0.597 ns, so the ring band
 must be fixed in the tree itself.
 
