@@ -71,9 +71,9 @@ foreach buffer [$block getInsts] {
 # tap-side buffer, which drives the long wire, is made smaller until the SRAM clock's late arrival
 # at slow is 0.1 ns past the earliest register's. The clock check takes the mean of the early and
 # late arrival instead, and the timer's early arrival here is the fast corner's. In a trial on a
-# copy of signoff5 a late arrival 0.04 ns past the earliest register left u_cir 0.02 ns ahead in the check's
-# figure, hence the 0.1 ns. The buffer at the pin keeps the edge sharp, and hold at the SRAM inputs
-# is repaired below.
+# copy of signoff5 a late arrival 0.04 ns past the earliest register left u_cir 0.02 ns ahead in
+# the check's figure, hence the 0.1 ns. The buffer at the pin keeps the edge sharp, and hold at the
+# SRAM inputs is repaired below.
 set earliest 1e9
 foreach pin [all_registers -clock clk -clock_pins] {
   if {![string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
