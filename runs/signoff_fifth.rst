@@ -111,5 +111,8 @@ Open
 - The register tree in the ring band. A tree buffer that drives leaves on
   the far side of an SRAM row is placed next to its leaves in the next
   change, and the register spread is the figure to watch.
-- DRC, the record file and the own checks after the sign-off command had
-  not finished when this record was written.
+- DRC: front, back, wells and the extra parts 1, 2, 3 and 5 of the deck
+  finished with no marker. The extra parts 0 and 4 were still running after
+  3 h when this record was written, so the DRC result, the record file and
+  the own checks after the sign-off command (views, scan shift, four-state
+  reset, floorplan) are not in it.

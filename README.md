@@ -17,14 +17,17 @@ with the repair round on the routed block (flow/eco.tcl) as a stage of
 the flow. Every sign-off group that had finished when this was written
 passed, setup and hold at every corner and mode, LVS, IR drop, the RTL
 comparison, gate-level simulation and mutants among them. The DRC group
-(about 2.5 h on the deck's extra rules) was still running.
+had no marker in the 7 of its 9 parts that had finished, and its two
+longest parts were still running after 3 h when this was written.
 
 The own clock check misses the skew at the slow corner: 0.702 ns against
 0.6 ns over every flop and SRAM clock pin, with 0.597 ns over the flops
 alone. The u_cir SRAM clock lands 0.104 ns ahead of the earliest flop, and
 about 500 flops of the ring band arrive late behind tree buffers placed
 across an SRAM row. That miss stands in `signoff/pending` with its three
-attempts. Insertion delay and the fast-corner skew pass.
+attempts. Insertion delay and the fast-corner skew pass. The repair round
+now slows any SRAM clock that arrives ahead of every flop; its first trial
+on a copy of signoff5 gave 0.611 ns, and no whole run includes it yet.
 
 RTL freeze is declared at commit aee4480, the last change to `rtl/`. The
 outline is fixed at the freeze values in flow/die_size.tcl: die
@@ -51,7 +54,7 @@ runs/signoff_fifth.rst) unless another run is named.
 | outline | 1.5:1, 54% starting utilization | 2449.92 x 1644.30 um die, core 1.498:1, 52.7% with scan at the floorplan (utilization of this netlist in the fixed outline) | signoff4, 4349b16 |
 | scan | 8 chains within 10%, shift correct | 8 chains of 1,160 to 1,161 flops, each ending on a clk flop (own floorplan check on the final database) | signoff4, 4349b16 |
 | static IR drop | 3% per rail | 0.15% on VDD (1.80 mV), 0.16% on VSS (1.87 mV) at the workload's power, fed at the block's TopMetal1 pins | signoff5, 5284beb |
-| DRC, LVS | clean, no waiver | LVS clean; DRC still running when this table was written (signoff2's DRC was clean in every part) | signoff5, 5284beb; signoff2, 5f9b562 |
+| DRC, LVS | clean, no waiver | LVS clean; DRC: no marker in 7 of the deck's 9 parts, and its extra0 and extra4 parts were still running after 3 h when this table was written (signoff2's DRC was clean in every part) | signoff5, 5284beb; signoff2, 5f9b562 |
 | routing | no overflow, no router violation | 0 router violations, 0 antenna violations after the repair round | signoff5, 5284beb |
 | slew, capacitance, fanout | Liberty's limits, fanout 8 | all within (electrical passes) | signoff5, 5284beb |
 | RTL against the final netlist | proved | rtl passes | signoff5, 5284beb |
