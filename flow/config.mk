@@ -7,7 +7,7 @@ export PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))..)
 export FLOW_DIR := $(PROJECT_DIR)/flow
 export CONSTRAINTS_DIR := $(PROJECT_DIR)/constraints
 
-export NUM_CORES = 8
+export NUM_CORES = 12
 
 # Kit views
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram

@@ -2,18 +2,121 @@
 
 source $::env(FLOW_DIR)/clock_fanout.tcl
 
+# Tree buffers across the SRAM stacks
+# The tree builder puts its branch buffers at points of an H-tree and pushes those that fall on an
+# SRAM to the macro's nearer edge. The registers between the stacked SRAMs on each side then hang
+# on buffers south of the stacks, across 400 to 480 um of macro, and in signoff5 their leaf buffers
+# saw 0.35 ns of slew and arrived up to 0.4 ns after the bulk of the registers. A branch buffer
+# that stands more than 250 um outside the box of its loads is moved to the box's centre, so that
+# one wire crosses the macro to it instead of one branch to each load. Branches are taken from the
+# leaves upwards, and a buffer's dummy loads move with it.
+set block [ord::get_db_block]
+proc clock_loads {inst} {
+  set loads {}
+  set output [$inst findITerm X]
+  foreach iterm [[$output getNet] getITerms] {
+    if {$iterm ne $output} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+set branches {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_(\d+)_\d+_\d+_clk_regs$} [$inst getName] match level]} {
+    lappend branches [list $level $inst]
+  }
+}
+set reach [ord::microns_to_dbu 250]
+set moved_buffers {}
+foreach branch [lsort -integer -decreasing -index 0 $branches] {
+  set inst [lindex $branch 1]
+  set dummies {}
+  set xs {}
+  set ys {}
+  foreach iterm [clock_loads $inst] {
+    if {[string match clkload* [[$iterm getInst] getName]]} {
+      lappend dummies [$iterm getInst]
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] == 0} {
+    continue
+  }
+  set x_min [tcl::mathfunc::min {*}$xs]
+  set x_max [tcl::mathfunc::max {*}$xs]
+  set y_min [tcl::mathfunc::min {*}$ys]
+  set y_max [tcl::mathfunc::max {*}$ys]
+  lassign [$inst getLocation] x y
+  set outside [expr {max(0, $x_min - $x, $x - $x_max) + max(0, $y_min - $y, $y - $y_max)}]
+  if {$outside <= $reach} {
+    continue
+  }
+  set centre_x [expr {($x_min + $x_max) / 2}]
+  set centre_y [expr {($y_min + $y_max) / 2}]
+  foreach cell [concat [list $inst] $dummies] {
+    $cell setLocation $centre_x $centre_y
+    $cell setPlacementStatus PLACED
+  }
+  puts [format "%s moved %.0f um to its loads at (%.0f, %.0f)" [$inst getName] \
+    [ord::dbu_to_microns $outside] [ord::dbu_to_microns $centre_x] [ord::dbu_to_microns $centre_y]]
+  lappend moved_buffers $inst
+}
+utl::report "[llength $moved_buffers] branch buffers moved to their loads"
+
+# A branch buffer with loads on both sides of a stack stays, and each of its leaf buffers more
+# than 250 um away goes to the nearest moved buffer within 200 um that has room under the
+# fanout limit of 8. Both buffers are at the same depth of the tree.
+set near [ord::microns_to_dbu 200]
+foreach branch $branches {
+  set inst [lindex $branch 1]
+  if {[lsearch -exact $moved_buffers $inst] >= 0} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  foreach iterm [clock_loads $inst] {
+    if {![string match clkbuf_leaf_* [[$iterm getInst] getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found load_x load_y
+    if {abs($load_x - $x) + abs($load_y - $y) <= $reach} {
+      continue
+    }
+    set best ""
+    foreach other $moved_buffers {
+      lassign [$other getLocation] other_x other_y
+      set distance [expr {abs($load_x - $other_x) + abs($load_y - $other_y)}]
+      if {$distance <= $near && [llength [clock_loads $other]] < 8
+          && ($best eq "" || $distance < [lindex $best 1])} {
+        set best [list $other $distance]
+      }
+    }
+    if {$best ne ""} {
+      set new_driver [lindex $best 0]
+      $iterm disconnect
+      $iterm connect [[$new_driver findITerm X] getNet]
+      puts "[[$iterm getInst] getName] moved from [$inst getName] to [$new_driver getName]"
+    }
+  }
+}
+estimate_parasitics -placement
+
 # SRAM clock buffers
 # pre_cts.tcl took the SRAM clock pins off the clock. Each SRAM now hangs on a register-tree net
 # through two buffers: one at the net, so that the long wire to the macro loads only that buffer,
 # and one at the clock pin, so that the pin sees a sharp edge. The SRAM's hold time grows with the
 # slew at its clock pin (u_ring3 needed 1.03 ns at slow behind 0.23 ns of slew), and a long wire's
-# slew is what the estimate misses most. The net is chosen to bring the SRAM clock about 0.45 ns
-# ahead of the latest register, which the SRAM read paths gain. The estimate counts 0.1 ns for each
-# buffer and 0.4 ns per mm of wire, and holds only up to 0.8 mm. The wire figure is the one measured
-# at sign-off in signoff4, where u_ring3's 0.8 mm and two buffers took 0.51 ns at slow and an
-# estimate of 0.2 ns per mm made that SRAM the latest clock sink.
-set block [ord::get_db_block]
-set sram_lead 0.45
+# slew is what the estimate misses most. The net is chosen to bring the SRAM clock about 0.3 ns
+# ahead of the latest register, which the SRAM read paths gain. At 0.45 ns, u_cir's clock landed
+# 0.1 ns ahead of the earliest register in signoff5 and set the skew. The estimate counts 0.1 ns
+# for each buffer and 0.4 ns per mm of wire, and holds only up to 0.8 mm. The wire figure is the
+# one measured at sign-off in signoff4, where u_ring3's 0.8 mm and two buffers took 0.51 ns at
+# slow and an estimate of 0.2 ns per mm made that SRAM the latest clock sink.
+set sram_lead 0.3
 set latest 0.0
 foreach pin [all_registers -clock clk -clock_pins] {
   set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
