@@ -7,9 +7,10 @@ source $::env(FLOW_DIR)/clock_fanout.tcl
 # SRAM to the macro's nearer edge. The registers between the stacked SRAMs on each side then hang
 # on buffers south of the stacks, across 400 to 480 um of macro, and in signoff5 their leaf buffers
 # saw 0.35 ns of slew and arrived up to 0.4 ns after the bulk of the registers. A branch buffer
-# that stands more than 250 um outside the box of its loads is moved to the box's centre, so that
-# one wire crosses the macro to it instead of one branch to each load. Branches are taken from the
-# leaves upwards, and a buffer's dummy loads move with it.
+# with two or more loads that stands more than 250 um outside their box is moved to the box's
+# centre, so that one wire crosses the macro to it instead of one branch to each load. Branches
+# are taken from the leaves upwards, and a buffer's dummy loads move with it. A buffer with one
+# load splits a long wire in two and stays where it is.
 set block [ord::get_db_block]
 proc clock_loads {inst} {
   set loads {}
@@ -30,6 +31,7 @@ foreach inst [$block getInsts] {
 }
 set reach [ord::microns_to_dbu 250]
 set moved_buffers {}
+set moved_level {}
 foreach branch [lsort -integer -decreasing -index 0 $branches] {
   set inst [lindex $branch 1]
   set dummies {}
@@ -44,7 +46,7 @@ foreach branch [lsort -integer -decreasing -index 0 $branches] {
     lappend xs $x
     lappend ys $y
   }
-  if {[llength $xs] == 0} {
+  if {[llength $xs] < 2} {
     continue
   }
   set x_min [tcl::mathfunc::min {*}$xs]
@@ -65,12 +67,13 @@ foreach branch [lsort -integer -decreasing -index 0 $branches] {
   puts [format "%s moved %.0f um to its loads at (%.0f, %.0f)" [$inst getName] \
     [ord::dbu_to_microns $outside] [ord::dbu_to_microns $centre_x] [ord::dbu_to_microns $centre_y]]
   lappend moved_buffers $inst
+  dict set moved_level $inst [lindex $branch 0]
 }
 utl::report "[llength $moved_buffers] branch buffers moved to their loads"
 
 # A branch buffer with loads on both sides of a stack stays, and each of its leaf buffers more
-# than 250 um away goes to the nearest moved buffer within 200 um that has room under the
-# fanout limit of 8. Both buffers are at the same depth of the tree.
+# than 250 um away goes to the nearest moved buffer of the same level within 200 um that has room
+# under the fanout limit of 8, so that the leaf keeps its depth in the tree.
 set near [ord::microns_to_dbu 200]
 foreach branch $branches {
   set inst [lindex $branch 1]
@@ -88,6 +91,9 @@ foreach branch $branches {
     }
     set best ""
     foreach other $moved_buffers {
+      if {[dict get $moved_level $other] != [lindex $branch 0]} {
+        continue
+      }
       lassign [$other getLocation] other_x other_y
       set distance [expr {abs($load_x - $other_x) + abs($load_y - $other_y)}]
       if {$distance <= $near && [llength [clock_loads $other]] < 8
