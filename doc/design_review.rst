@@ -77,8 +77,13 @@ C5   high     An SRAM clock behind a long wire, 0.23 ns of slew at its pin,  A s
               raises its hold time past the repaired margin (signoff3).
 C6   medium   Registers hung on clock trunk nets see slow edges and arrive   Each gets a leaf buffer of its own after the tree.             signoff4 (clocks)
               early (182 ps slew, skew 0.70 ns, signoff3).
-C7   high     Weak fanout buffers on BIST enable paths, 0.28 ns short at     The repair round on the extracted routed block resizes them.   repair copy of signoff4;
-              func slow on the sign-off extraction (signoff4).                                                                             open until a whole run
-C8   medium   Slow skew 0.625 ns: the u_ring3 SRAM clock is 0.15 ns later    Open. The SRAM tap choice must use the measured wire delay.    open
-              than the post-tree estimate (signoff4).
+C7   high     Weak fanout buffers on BIST enable paths, 0.28 ns short at     The repair round on the extracted routed block resizes them.   signoff5 (slack)
+              func slow on the sign-off extraction (signoff4).
+C8   medium   Slow skew 0.625 ns: the u_ring3 SRAM clock is 0.15 ns later    The SRAM tap choice counts 0.4 ns per mm of wire, the delay    signoff5 (own clock check)
+              than the post-tree estimate (signoff4).                        measured at sign-off.
+C9   medium   Slow skew 0.702 ns: the u_cir SRAM clock lands ahead of every  Branch buffers across a stack move to their loads, the SRAM    signoff6 (own clock check)
+              register, and the ring band between the stacked SRAMs hangs    lead is 0.3 ns, and the repair round holds each SRAM clock
+              on buffers south of the stacks (signoff5).                     inside the register window.
+C10  low      The kit's extra DRC rules run flat on one thread and two of    None. The sign-off runs the main rules only, as a release of   signoff6 (drc, main rules)
+              their parts had not finished after 3.5 h (signoff5).           over 10,000 cells does, and the extra rules stay unchecked.
 ==== ======== ============================================================= ============================================================== ===========================

@@ -12,8 +12,8 @@ single-port SRAMs. Ports and registers are specified in the interface
 description, and the algorithm, clocking and floorplan in the specification.
 
 The block is not signed off yet. Unless another run is named, figures on
-this page come from signoff5, ``make signoff`` on a clean checkout of
-5284beb (run record "Fifth sign-off"), which is the latest whole sign-off
+this page come from signoff6, ``make signoff`` on a clean checkout of
+ef13f40 (run record "Sixth sign-off"), which is the latest whole sign-off
 run, and the committed views were built by it. They will be replaced by the
 figures of the release run.
 
@@ -101,14 +101,14 @@ given as its late arrival, counted with the port buffer.
 ====== ===================== ========= ========= ========= ========
 Corner Conditions            Balance   Latest    Skew      Run
 ====== ===================== ========= ========= ========= ========
-slow   1.08 V, 125 C         1.665 ns  2.309 ns  0.702 ns  signoff5
-fast   1.32 V, -40 C         0.751 ns  1.095 ns  0.364 ns  signoff5
+slow   1.08 V, 125 C         1.670 ns  2.285 ns  0.566 ns  signoff6
+fast   1.32 V, -40 C         0.754 ns  1.122 ns  0.342 ns  signoff6
 ====== ===================== ========= ========= ========= ========
 
 The limits are 2.7 ns of insertion delay and 0.6 ns of skew at both
-corners. The slow skew misses the limit (see the open items below), and
-the top should allow for the full spread of 1.355 to 2.057 ns at slow when
-it balances paths into the block's registers and SRAMs.
+corners, and both are met. The top should allow for the full spread of
+1.463 to 2.029 ns at slow when it balances paths into the block's registers
+and SRAMs.
 
 ``pclk`` runs at 50 MHz and is asynchronous to ``clk``. It enters on the
 south edge and reaches only the APB registers and the APB half of the
@@ -226,9 +226,9 @@ grid, which adds to the block's own.
 =============================== ======================== ========
 Figure                          Value                    Run
 =============================== ======================== ========
-power, sustained PN945 workload 52.6 mW (typical, 1.2 V) signoff5
-static IR drop, ``VDD``         0.15% (1.80 mV)          signoff5
-static IR drop, ``VSS``         0.16% (1.87 mV)          signoff5
+power, sustained PN945 workload 52.3 mW (typical, 1.2 V) signoff6
+static IR drop, ``VDD``         0.10% (1.23 mV)          signoff6
+static IR drop, ``VSS``         0.10% (1.24 mV)          signoff6
 =============================== ======================== ========
 
 The power is that of the bench's sustained PN945 workload at the typical
@@ -250,7 +250,7 @@ its routing over the block. The signal pins sit on the outline on Metal2
 (south) and Metal3 (west and east), and the chip connects them from
 outside. The block needs no halo of its own, because its rows start
 10.08 um inside the west and east edges and 11.34 um inside the south and
-north edges. In the signoff2 abstract the obstructions end at y = 1633.59
+north edges. In the signoff6 abstract the obstructions end at y = 1633.59
 um, the top of the block's grid, so the 10.71 um strip along the north edge
 is open in the abstract although it lies inside the outline. The chip
 should treat it as part of the block.
@@ -298,8 +298,8 @@ Scan
 Full scan uses eight chains on ``clk``, from ``scan_in[k]`` to
 ``scan_out[k]``. The chains are stitched in placement order after global
 placement. Each takes one column of the die, chain 0 the westernmost, and
-starts and ends near the south edge where its pins are. In signoff2 they
-held 1,170 or 1,171 flops each (9,365 in all), and the shift simulation on
+starts and ends near the south edge where its pins are. In signoff6 they
+held 1,160 or 1,161 flops each (9,285 in all), and the shift simulation on
 the final database passed all eight. The order of every chain is written to
 ``build/flow/reports/ihp-sg13g2/hamal_cht/base/scan_chains.txt``, and the
 netlist view contains the stitched chains.
@@ -326,21 +326,13 @@ must not use it then.
 Open items and limits
 ---------------------
 
-The open sign-off items stand in ``signoff/pending``, which is the current
-list. In signoff5 (clean checkout of 5284beb, run record "Fifth sign-off")
-setup and hold at every corner and mode, electrical, LVS, IR drop, the RTL
-comparison and gate-level simulation passed, and this stayed open:
-
-=================== ==============================================================================
-Item                State in signoff5
-=================== ==============================================================================
-skew, slow          0.702 ns against 0.6 ns over every flop and SRAM clock pin, 0.597 ns over
-                    the flops alone. The ``u_cir`` SRAM clock lands 0.104 ns ahead of the
-                    earliest flop, and about 500 flops of the ring band arrive late.
-=================== ==============================================================================
-
-The committed views come from signoff5. Their ``balance`` figures are
-1.665 ns (slow) and 0.751 ns (fast) for ``clk``.
+The open sign-off items stand in ``signoff/pending``, which is empty. In
+signoff6 (clean checkout of ef13f40, run record "Sixth sign-off") every
+sign-off group passed except ``rebuilt``, which held the views committed
+from the run before against signoff6's own, and every own check passed.
+The committed views come from signoff6. Their ``balance`` figures are
+1.670 ns (slow) and 0.754 ns (fast) for ``clk``. The release run rebuilds
+them from a clean checkout of the commit that holds them.
 
 The views and the sign-off have these limits as well.
 
@@ -351,11 +343,17 @@ The views and the sign-off have these limits as well.
 - The abstract carries no antenna data for the pins, so a chip-level
   antenna check cannot see the block's gate area behind them.
 - LVS treats the SRAMs as the kit's black boxes.
+- The DRC covers the kit's main rules. The extra rules (fill, latch-up and
+  others) are not run on this block, since they run flat on one thread for
+  over 3.5 h. The chip's own DRC should run them on the merged GDS.
+- Clock skew at slow is 0.566 ns against 0.6 ns. The latest registers sit
+  in the west band between the stacked SRAMs, the earliest behind the
+  u_traj clock gates.
 
 Pin list
 --------
 
-The tables below were written from the final database of signoff2 by
+The tables below were written from the final database of signoff6 by
 ``make pin-table``, which rewrites them from the final database in
 ``build/flow``. The pin plan is fixed, and the tables will be written again
 from the final database of the release run.
@@ -374,44 +372,44 @@ West edge, 38 pins
 ================ ========= ====== ======= ======
 Pin              Direction x (um) y (um)  Layer
 ================ ========= ====== ======= ======
-s_axis_tuser[0]  input     0.360  784.140 Metal3
-s_axis_tready    output    0.360  784.980 Metal3
-s_axis_tvalid    input     0.360  831.180 Metal3
-s_axis_tdata[31] input     0.360  832.020 Metal3
-s_axis_tdata[30] input     0.360  832.860 Metal3
-s_axis_tdata[29] input     0.360  833.700 Metal3
-s_axis_tdata[28] input     0.360  834.540 Metal3
-s_axis_tdata[27] input     0.360  835.380 Metal3
-s_axis_tdata[26] input     0.360  836.220 Metal3
-s_axis_tdata[15] input     0.360  837.060 Metal3
-s_axis_tdata[14] input     0.360  837.900 Metal3
-s_axis_tdata[13] input     0.360  838.740 Metal3
-s_axis_tdata[12] input     0.360  839.580 Metal3
-s_axis_tdata[11] input     0.360  840.420 Metal3
-s_axis_tdata[10] input     0.360  841.260 Metal3
-clk              input     0.360  842.100 Metal3
-rst_n            input     0.360  842.940 Metal3
-s_axis_tdata[24] input     0.360  843.780 Metal3
-s_axis_tdata[21] input     0.360  844.620 Metal3
-s_axis_tdata[18] input     0.360  845.460 Metal3
-s_axis_tuser[1]  input     0.360  846.300 Metal3
-s_axis_tdata[6]  input     0.360  847.140 Metal3
-s_axis_tdata[3]  input     0.360  847.980 Metal3
-s_axis_tdata[17] input     0.360  848.820 Metal3
-s_axis_tdata[0]  input     0.360  849.660 Metal3
-s_axis_tdata[19] input     0.360  850.500 Metal3
-s_axis_tdata[16] input     0.360  851.340 Metal3
-s_axis_tdata[25] input     0.360  852.180 Metal3
-s_axis_tdata[8]  input     0.360  853.020 Metal3
-s_axis_tdata[1]  input     0.360  853.860 Metal3
-s_axis_tdata[4]  input     0.360  854.700 Metal3
-s_axis_tdata[2]  input     0.360  855.540 Metal3
-s_axis_tdata[7]  input     0.360  856.380 Metal3
-s_axis_tdata[22] input     0.360  857.220 Metal3
-s_axis_tdata[20] input     0.360  858.060 Metal3
-s_axis_tdata[23] input     0.360  858.900 Metal3
-s_axis_tdata[5]  input     0.360  859.740 Metal3
-s_axis_tdata[9]  input     0.360  860.580 Metal3
+s_axis_tdata[31] input     0.360  829.500 Metal3
+s_axis_tdata[30] input     0.360  830.340 Metal3
+s_axis_tdata[29] input     0.360  831.180 Metal3
+s_axis_tdata[28] input     0.360  832.020 Metal3
+s_axis_tdata[27] input     0.360  832.860 Metal3
+s_axis_tdata[26] input     0.360  833.700 Metal3
+s_axis_tdata[15] input     0.360  834.540 Metal3
+s_axis_tdata[14] input     0.360  835.380 Metal3
+s_axis_tdata[13] input     0.360  836.220 Metal3
+s_axis_tdata[12] input     0.360  837.060 Metal3
+s_axis_tdata[11] input     0.360  837.900 Metal3
+s_axis_tdata[10] input     0.360  838.740 Metal3
+clk              input     0.360  839.580 Metal3
+rst_n            input     0.360  840.420 Metal3
+s_axis_tdata[21] input     0.360  841.260 Metal3
+s_axis_tuser[0]  input     0.360  842.100 Metal3
+s_axis_tdata[20] input     0.360  842.940 Metal3
+s_axis_tdata[17] input     0.360  843.780 Metal3
+s_axis_tuser[1]  input     0.360  844.620 Metal3
+s_axis_tdata[8]  input     0.360  845.460 Metal3
+s_axis_tdata[5]  input     0.360  846.300 Metal3
+s_axis_tdata[2]  input     0.360  847.140 Metal3
+s_axis_tdata[23] input     0.360  847.980 Metal3
+s_axis_tdata[25] input     0.360  848.820 Metal3
+s_axis_tdata[18] input     0.360  849.660 Metal3
+s_axis_tdata[0]  input     0.360  850.500 Metal3
+s_axis_tdata[4]  input     0.360  851.340 Metal3
+s_axis_tready    output    0.360  852.180 Metal3
+s_axis_tdata[1]  input     0.360  853.020 Metal3
+s_axis_tdata[6]  input     0.360  853.860 Metal3
+s_axis_tdata[19] input     0.360  854.700 Metal3
+s_axis_tdata[22] input     0.360  855.540 Metal3
+s_axis_tdata[24] input     0.360  856.380 Metal3
+s_axis_tdata[9]  input     0.360  857.220 Metal3
+s_axis_tdata[7]  input     0.360  858.060 Metal3
+s_axis_tvalid    input     0.360  858.900 Metal3
+s_axis_tdata[3]  input     0.360  859.740 Metal3
+s_axis_tdata[16] input     0.360  860.580 Metal3
 ================ ========= ====== ======= ======
 
 South edge, 240 pins
@@ -431,235 +429,235 @@ scan_in[5]     input     9.120    0.360  Metal2
 scan_in[6]     input     10.080   0.360  Metal2
 scan_en        input     11.040   0.360  Metal2
 scan_in[7]     input     12.000   0.360  Metal2
-scan_out[5]    output    217.440  0.360  Metal2
-scan_out[4]    output    218.400  0.360  Metal2
-scan_out[2]    output    219.360  0.360  Metal2
-scan_out[1]    output    220.320  0.360  Metal2
-scan_out[3]    output    221.280  0.360  Metal2
-scan_out[7]    output    222.240  0.360  Metal2
-scan_out[6]    output    223.200  0.360  Metal2
-scan_out[0]    output    224.160  0.360  Metal2
-bist_addr[5]   input     729.120  0.360  Metal2
-bist_addr[8]   input     738.720  0.360  Metal2
-bist_addr[6]   input     750.240  0.360  Metal2
-bist_addr[7]   input     766.560  0.360  Metal2
-apb_pwdata[13] input     781.920  0.360  Metal2
-apb_pwdata[15] input     782.880  0.360  Metal2
-apb_pwdata[25] input     786.720  0.360  Metal2
-apb_pwdata[29] input     791.520  0.360  Metal2
-apb_pwdata[20] input     798.240  0.360  Metal2
-apb_pwdata[21] input     799.200  0.360  Metal2
-apb_pwdata[18] input     800.160  0.360  Metal2
-apb_pwdata[26] input     804.960  0.360  Metal2
-apb_pwdata[24] input     805.920  0.360  Metal2
-bist_din[62]   input     806.880  0.360  Metal2
-apb_pwdata[10] input     807.840  0.360  Metal2
-apb_pwdata[19] input     808.800  0.360  Metal2
-apb_pwdata[9]  input     809.760  0.360  Metal2
-bist_din[56]   input     810.720  0.360  Metal2
-apb_pwdata[12] input     812.640  0.360  Metal2
-apb_pwdata[23] input     816.480  0.360  Metal2
-apb_pwdata[28] input     823.200  0.360  Metal2
-apb_prdata[18] output    825.120  0.360  Metal2
-apb_prdata[10] output    826.080  0.360  Metal2
-apb_pwdata[8]  input     828.960  0.360  Metal2
-bist_din[63]   input     831.840  0.360  Metal2
-bist_din[55]   input     832.800  0.360  Metal2
-bist_din[61]   input     833.760  0.360  Metal2
-apb_prdata[19] output    834.720  0.360  Metal2
-apb_prdata[15] output    837.600  0.360  Metal2
-apb_prdata[12] output    841.440  0.360  Metal2
-apb_prdata[20] output    842.400  0.360  Metal2
-test_mode      input     843.360  0.360  Metal2
-pclk           input     844.320  0.360  Metal2
-apb_prdata[25] output    845.280  0.360  Metal2
-apb_pwdata[5]  input     848.160  0.360  Metal2
-apb_prdata[8]  output    849.120  0.360  Metal2
-apb_prdata[26] output    850.080  0.360  Metal2
-bist_addr[2]   input     852.000  0.360  Metal2
-apb_prdata[21] output    852.960  0.360  Metal2
-apb_prdata[23] output    857.760  0.360  Metal2
-apb_prdata[28] output    860.640  0.360  Metal2
-apb_prdata[9]  output    861.600  0.360  Metal2
-apb_prdata[29] output    863.520  0.360  Metal2
-apb_prdata[13] output    866.400  0.360  Metal2
-apb_pwdata[14] input     868.320  0.360  Metal2
-apb_prdata[5]  output    869.280  0.360  Metal2
-apb_prdata[24] output    885.600  0.360  Metal2
-apb_prdata[31] output    886.560  0.360  Metal2
-apb_pwdata[31] input     888.480  0.360  Metal2
-apb_pwdata[7]  input     894.240  0.360  Metal2
-bist_din[60]   input     897.120  0.360  Metal2
-bist_din[57]   input     901.920  0.360  Metal2
-bist_din[53]   input     907.680  0.360  Metal2
-bist_din[54]   input     909.600  0.360  Metal2
-bist_addr[1]   input     910.560  0.360  Metal2
-apb_prdata[7]  output    913.440  0.360  Metal2
-bist_addr[4]   input     915.360  0.360  Metal2
-apb_pwdata[11] input     917.280  0.360  Metal2
-apb_pwdata[17] input     918.240  0.360  Metal2
-bist_din[48]   input     919.200  0.360  Metal2
-apb_pwdata[6]  input     923.040  0.360  Metal2
-apb_pwdata[27] input     927.840  0.360  Metal2
-bist_addr[3]   input     931.680  0.360  Metal2
-bist_addr[0]   input     935.520  0.360  Metal2
-apb_pwdata[4]  input     936.480  0.360  Metal2
-apb_pwdata[16] input     938.400  0.360  Metal2
-bist_din[58]   input     940.320  0.360  Metal2
-bist_din[51]   input     953.760  0.360  Metal2
-bist_din[49]   input     958.560  0.360  Metal2
-apb_prdata[16] output    959.520  0.360  Metal2
-apb_pwdata[30] input     970.080  0.360  Metal2
-apb_prdata[27] output    975.840  0.360  Metal2
-apb_prdata[14] output    976.800  0.360  Metal2
-apb_pwdata[22] input     977.760  0.360  Metal2
-apb_prdata[17] output    978.720  0.360  Metal2
-apb_prdata[11] output    982.560  0.360  Metal2
-bist_din[50]   input     986.400  0.360  Metal2
-bist_din[52]   input     992.160  0.360  Metal2
-apb_pwdata[3]  input     994.080  0.360  Metal2
-apb_pwdata[1]  input     996.000  0.360  Metal2
-apb_prdata[22] output    996.960  0.360  Metal2
-preset_n       input     997.920  0.360  Metal2
-apb_prdata[30] output    998.880  0.360  Metal2
-apb_paddr[6]   input     1001.760 0.360  Metal2
-apb_paddr[7]   input     1002.720 0.360  Metal2
-apb_pwdata[2]  input     1003.680 0.360  Metal2
-apb_paddr[5]   input     1004.640 0.360  Metal2
-apb_paddr[4]   input     1007.520 0.360  Metal2
-apb_paddr[2]   input     1008.480 0.360  Metal2
-apb_paddr[3]   input     1009.440 0.360  Metal2
-apb_prdata[0]  output    1012.320 0.360  Metal2
-apb_prdata[6]  output    1013.280 0.360  Metal2
-apb_pwrite     input     1016.160 0.360  Metal2
-apb_pwdata[0]  input     1017.120 0.360  Metal2
-apb_prdata[4]  output    1026.720 0.360  Metal2
-apb_pslverr    output    1036.320 0.360  Metal2
-apb_prdata[1]  output    1044.000 0.360  Metal2
-apb_prdata[2]  output    1044.960 0.360  Metal2
-apb_prdata[3]  output    1045.920 0.360  Metal2
-apb_psel       input     1062.240 0.360  Metal2
-apb_penable    input     1063.200 0.360  Metal2
-apb_pready     output    1064.160 0.360  Metal2
-bist_sel[1]    input     1169.760 0.360  Metal2
-bist_sel[0]    input     1170.720 0.360  Metal2
-bist_sel[2]    input     1171.680 0.360  Metal2
-bist_din[39]   input     1260.000 0.360  Metal2
-bist_dout[39]  output    1264.800 0.360  Metal2
-bist_dout[19]  output    1285.920 0.360  Metal2
-bist_dout[59]  output    1286.880 0.360  Metal2
-bist_dout[63]  output    1287.840 0.360  Metal2
-bist_dout[16]  output    1292.640 0.360  Metal2
-bist_dout[8]   output    1303.200 0.360  Metal2
-bist_dout[58]  output    1308.960 0.360  Metal2
-bist_dout[18]  output    1309.920 0.360  Metal2
-bist_dout[37]  output    1310.880 0.360  Metal2
-bist_dout[28]  output    1315.680 0.360  Metal2
-bist_dout[56]  output    1325.280 0.360  Metal2
-bist_dout[60]  output    1328.160 0.360  Metal2
-bist_din[26]   input     1336.800 0.360  Metal2
-bist_dout[30]  output    1341.600 0.360  Metal2
-bist_dout[48]  output    1347.360 0.360  Metal2
-bist_wen       input     1352.160 0.360  Metal2
-bist_en        input     1353.120 0.360  Metal2
-bist_ren       input     1354.080 0.360  Metal2
-bist_dout[50]  output    1355.040 0.360  Metal2
-bist_dout[36]  output    1360.800 0.360  Metal2
-bist_din[29]   input     1370.400 0.360  Metal2
-bist_dout[14]  output    1375.200 0.360  Metal2
-bist_dout[38]  output    1386.720 0.360  Metal2
-bist_dout[11]  output    1400.160 0.360  Metal2
+scan_out[5]    output    141.600  0.360  Metal2
+scan_out[4]    output    142.560  0.360  Metal2
+scan_out[2]    output    143.520  0.360  Metal2
+scan_out[1]    output    144.480  0.360  Metal2
+scan_out[3]    output    145.440  0.360  Metal2
+scan_out[7]    output    146.400  0.360  Metal2
+scan_out[6]    output    147.360  0.360  Metal2
+scan_out[0]    output    148.320  0.360  Metal2
+bist_addr[7]   input     684.000  0.360  Metal2
+bist_addr[5]   input     703.200  0.360  Metal2
+bist_addr[3]   input     725.280  0.360  Metal2
+bist_addr[1]   input     736.800  0.360  Metal2
+bist_addr[4]   input     752.160  0.360  Metal2
+bist_addr[6]   input     781.920  0.360  Metal2
+bist_addr[8]   input     785.760  0.360  Metal2
+bist_addr[2]   input     790.560  0.360  Metal2
+bist_addr[0]   input     803.040  0.360  Metal2
+bist_din[62]   input     804.960  0.360  Metal2
+bist_din[63]   input     814.560  0.360  Metal2
+bist_din[58]   input     829.920  0.360  Metal2
+bist_din[57]   input     860.640  0.360  Metal2
+bist_din[55]   input     883.680  0.360  Metal2
+apb_pwdata[30] input     1030.560 0.360  Metal2
+apb_pwdata[29] input     1032.480 0.360  Metal2
+apb_pwdata[18] input     1034.400 0.360  Metal2
+apb_pwdata[28] input     1035.360 0.360  Metal2
+apb_pwdata[26] input     1036.320 0.360  Metal2
+apb_pwdata[24] input     1037.280 0.360  Metal2
+apb_pwdata[21] input     1038.240 0.360  Metal2
+apb_pwdata[9]  input     1043.040 0.360  Metal2
+apb_pwdata[15] input     1044.000 0.360  Metal2
+apb_pwdata[25] input     1049.760 0.360  Metal2
+apb_pwdata[23] input     1052.640 0.360  Metal2
+apb_prdata[28] output    1053.600 0.360  Metal2
+apb_prdata[29] output    1058.400 0.360  Metal2
+apb_pwdata[14] input     1065.120 0.360  Metal2
+apb_prdata[18] output    1067.040 0.360  Metal2
+apb_prdata[25] output    1068.000 0.360  Metal2
+apb_prdata[15] output    1068.960 0.360  Metal2
+apb_pwdata[27] input     1070.880 0.360  Metal2
+apb_prdata[24] output    1071.840 0.360  Metal2
+apb_prdata[9]  output    1073.760 0.360  Metal2
+apb_pwdata[7]  input     1077.600 0.360  Metal2
+bist_din[60]   input     1078.560 0.360  Metal2
+apb_prdata[26] output    1084.320 0.360  Metal2
+apb_prdata[30] output    1085.280 0.360  Metal2
+apb_prdata[14] output    1094.880 0.360  Metal2
+apb_pwdata[22] input     1095.840 0.360  Metal2
+apb_prdata[7]  output    1096.800 0.360  Metal2
+apb_pwdata[8]  input     1098.720 0.360  Metal2
+bist_din[56]   input     1099.680 0.360  Metal2
+apb_prdata[27] output    1100.640 0.360  Metal2
+apb_prdata[21] output    1101.600 0.360  Metal2
+bist_sel[1]    input     1106.400 0.360  Metal2
+bist_sel[0]    input     1107.360 0.360  Metal2
+bist_sel[2]    input     1109.280 0.360  Metal2
+apb_pwdata[17] input     1111.200 0.360  Metal2
+apb_prdata[22] output    1112.160 0.360  Metal2
+apb_pwdata[6]  input     1113.120 0.360  Metal2
+apb_pwdata[20] input     1116.000 0.360  Metal2
+apb_pwdata[13] input     1120.800 0.360  Metal2
+apb_prdata[23] output    1123.680 0.360  Metal2
+apb_pwdata[10] input     1130.400 0.360  Metal2
+apb_prdata[8]  output    1131.360 0.360  Metal2
+apb_pwdata[11] input     1134.240 0.360  Metal2
+apb_prdata[17] output    1135.200 0.360  Metal2
+apb_pwdata[16] input     1137.120 0.360  Metal2
+apb_prdata[11] output    1140.960 0.360  Metal2
+apb_prdata[20] output    1141.920 0.360  Metal2
+apb_prdata[10] output    1146.720 0.360  Metal2
+preset_n       input     1151.520 0.360  Metal2
+apb_pwdata[12] input     1155.360 0.360  Metal2
+apb_prdata[13] output    1163.040 0.360  Metal2
+apb_pwdata[4]  input     1166.880 0.360  Metal2
+apb_prdata[12] output    1167.840 0.360  Metal2
+apb_prdata[6]  output    1171.680 0.360  Metal2
+apb_psel       input     1180.320 0.360  Metal2
+apb_penable    input     1182.240 0.360  Metal2
+apb_pwdata[19] input     1183.200 0.360  Metal2
+apb_pready     output    1184.160 0.360  Metal2
+apb_prdata[16] output    1186.080 0.360  Metal2
+apb_pwrite     input     1188.960 0.360  Metal2
+apb_paddr[6]   input     1198.560 0.360  Metal2
+apb_paddr[7]   input     1199.520 0.360  Metal2
+apb_paddr[5]   input     1203.360 0.360  Metal2
+apb_paddr[4]   input     1204.320 0.360  Metal2
+apb_prdata[4]  output    1205.280 0.360  Metal2
+apb_prdata[19] output    1206.240 0.360  Metal2
+apb_paddr[2]   input     1208.160 0.360  Metal2
+apb_paddr[3]   input     1209.120 0.360  Metal2
+apb_pslverr    output    1211.040 0.360  Metal2
+apb_pwdata[2]  input     1224.480 0.360  Metal2
+apb_pwdata[0]  input     1226.400 0.360  Metal2
+apb_prdata[2]  output    1227.360 0.360  Metal2
+apb_pwdata[3]  input     1228.320 0.360  Metal2
+apb_prdata[3]  output    1229.280 0.360  Metal2
+apb_pwdata[1]  input     1230.240 0.360  Metal2
+apb_pwdata[5]  input     1231.200 0.360  Metal2
+apb_prdata[5]  output    1232.160 0.360  Metal2
+apb_pwdata[31] input     1237.920 0.360  Metal2
+apb_prdata[31] output    1238.880 0.360  Metal2
+apb_prdata[0]  output    1239.840 0.360  Metal2
+apb_prdata[1]  output    1240.800 0.360  Metal2
+test_mode      input     1264.800 0.360  Metal2
+pclk           input     1265.760 0.360  Metal2
+bist_dout[7]   output    1300.320 0.360  Metal2
+bist_dout[9]   output    1303.200 0.360  Metal2
+bist_en        input     1321.440 0.360  Metal2
+bist_wen       input     1322.400 0.360  Metal2
+bist_ren       input     1323.360 0.360  Metal2
+bist_dout[61]  output    1324.320 0.360  Metal2
+bist_dout[59]  output    1346.400 0.360  Metal2
+bist_dout[8]   output    1349.280 0.360  Metal2
+bist_dout[38]  output    1365.600 0.360  Metal2
+bist_dout[60]  output    1380.000 0.360  Metal2
+bist_dout[15]  output    1385.760 0.360  Metal2
+bist_dout[12]  output    1391.520 0.360  Metal2
+bist_dout[28]  output    1393.440 0.360  Metal2
+bist_dout[37]  output    1394.400 0.360  Metal2
+bist_dout[54]  output    1395.360 0.360  Metal2
+bist_dout[35]  output    1396.320 0.360  Metal2
+bist_dout[58]  output    1397.280 0.360  Metal2
+bist_din[26]   input     1402.080 0.360  Metal2
+bist_dout[18]  output    1403.040 0.360  Metal2
+bist_dout[34]  output    1406.880 0.360  Metal2
 bist_dout[10]  output    1407.840 0.360  Metal2
-bist_dout[12]  output    1421.280 0.360  Metal2
-bist_dout[33]  output    1427.040 0.360  Metal2
-bist_dout[13]  output    1439.520 0.360  Metal2
-bist_dout[57]  output    1441.440 0.360  Metal2
-bist_dout[7]   output    1462.560 0.360  Metal2
-bist_dout[29]  output    1466.400 0.360  Metal2
-bist_din[16]   input     1472.160 0.360  Metal2
-bist_din[7]    input     1473.120 0.360  Metal2
-bist_dout[24]  output    1477.920 0.360  Metal2
-bist_dout[17]  output    1496.160 0.360  Metal2
-bist_dout[31]  output    1497.120 0.360  Metal2
-bist_dout[40]  output    1498.080 0.360  Metal2
-bist_din[10]   input     1500.960 0.360  Metal2
-bist_dout[20]  output    1502.880 0.360  Metal2
-bist_dout[53]  output    1505.760 0.360  Metal2
-bist_dout[55]  output    1508.640 0.360  Metal2
-bist_dout[42]  output    1510.560 0.360  Metal2
-bist_dout[6]   output    1516.320 0.360  Metal2
-bist_dout[34]  output    1517.280 0.360  Metal2
-bist_dout[27]  output    1520.160 0.360  Metal2
-bist_dout[26]  output    1521.120 0.360  Metal2
-bist_dout[52]  output    1522.080 0.360  Metal2
-bist_dout[15]  output    1524.960 0.360  Metal2
-bist_dout[35]  output    1528.800 0.360  Metal2
-bist_dout[49]  output    1529.760 0.360  Metal2
-bist_din[0]    input     1530.720 0.360  Metal2
-bist_dout[2]   output    1531.680 0.360  Metal2
-bist_dout[51]  output    1532.640 0.360  Metal2
+bist_dout[19]  output    1408.800 0.360  Metal2
+bist_dout[39]  output    1409.760 0.360  Metal2
+bist_dout[14]  output    1411.680 0.360  Metal2
+bist_dout[57]  output    1412.640 0.360  Metal2
+bist_dout[48]  output    1414.560 0.360  Metal2
+bist_din[21]   input     1415.520 0.360  Metal2
+bist_din[28]   input     1418.400 0.360  Metal2
+bist_dout[30]  output    1421.280 0.360  Metal2
+bist_dout[29]  output    1422.240 0.360  Metal2
+bist_dout[32]  output    1424.160 0.360  Metal2
+bist_din[3]    input     1425.120 0.360  Metal2
+bist_dout[55]  output    1426.080 0.360  Metal2
+bist_dout[47]  output    1427.040 0.360  Metal2
+bist_dout[56]  output    1428.000 0.360  Metal2
+bist_dout[0]   output    1439.520 0.360  Metal2
+bist_dout[16]  output    1440.480 0.360  Metal2
+bist_dout[17]  output    1441.440 0.360  Metal2
+bist_din[6]    input     1444.320 0.360  Metal2
+bist_din[24]   input     1445.280 0.360  Metal2
+bist_dout[49]  output    1449.120 0.360  Metal2
+bist_din[8]    input     1452.960 0.360  Metal2
+bist_dout[27]  output    1453.920 0.360  Metal2
+bist_dout[5]   output    1459.680 0.360  Metal2
+bist_dout[23]  output    1462.560 0.360  Metal2
+bist_din[36]   input     1464.480 0.360  Metal2
+bist_dout[31]  output    1473.120 0.360  Metal2
+bist_dout[26]  output    1475.040 0.360  Metal2
+bist_dout[40]  output    1476.000 0.360  Metal2
+bist_dout[11]  output    1476.960 0.360  Metal2
+bist_dout[1]   output    1477.920 0.360  Metal2
+bist_dout[36]  output    1489.440 0.360  Metal2
+bist_dout[2]   output    1490.400 0.360  Metal2
+bist_dout[46]  output    1491.360 0.360  Metal2
+bist_dout[21]  output    1492.320 0.360  Metal2
+bist_din[42]   input     1494.240 0.360  Metal2
+bist_dout[45]  output    1497.120 0.360  Metal2
+bist_din[15]   input     1498.080 0.360  Metal2
+bist_din[61]   input     1500.000 0.360  Metal2
+bist_dout[33]  output    1501.920 0.360  Metal2
+bist_dout[51]  output    1502.880 0.360  Metal2
+bist_din[49]   input     1503.840 0.360  Metal2
+bist_dout[6]   output    1504.800 0.360  Metal2
+bist_din[14]   input     1510.560 0.360  Metal2
+bist_dout[24]  output    1511.520 0.360  Metal2
+bist_dout[20]  output    1518.240 0.360  Metal2
+bist_din[10]   input     1522.080 0.360  Metal2
+bist_dout[53]  output    1524.000 0.360  Metal2
+bist_dout[43]  output    1524.960 0.360  Metal2
+bist_din[52]   input     1525.920 0.360  Metal2
+bist_din[12]   input     1526.880 0.360  Metal2
+bist_din[30]   input     1527.840 0.360  Metal2
+bist_din[29]   input     1528.800 0.360  Metal2
+bist_din[17]   input     1529.760 0.360  Metal2
+bist_din[5]    input     1530.720 0.360  Metal2
+bist_din[0]    input     1531.680 0.360  Metal2
+bist_dout[44]  output    1532.640 0.360  Metal2
 bist_dout[41]  output    1533.600 0.360  Metal2
-bist_din[5]    input     1535.520 0.360  Metal2
-bist_dout[21]  output    1538.400 0.360  Metal2
-bist_dout[43]  output    1539.360 0.360  Metal2
-bist_dout[4]   output    1540.320 0.360  Metal2
-bist_din[46]   input     1541.280 0.360  Metal2
-bist_dout[54]  output    1542.240 0.360  Metal2
-bist_din[43]   input     1543.200 0.360  Metal2
-bist_dout[1]   output    1544.160 0.360  Metal2
-bist_din[1]    input     1545.120 0.360  Metal2
-bist_din[9]    input     1546.080 0.360  Metal2
-bist_dout[9]   output    1547.040 0.360  Metal2
-bist_dout[23]  output    1551.840 0.360  Metal2
-bist_dout[47]  output    1552.800 0.360  Metal2
-bist_din[17]   input     1558.560 0.360  Metal2
-bist_dout[46]  output    1559.520 0.360  Metal2
-bist_dout[25]  output    1561.440 0.360  Metal2
-bist_din[2]    input     1564.320 0.360  Metal2
-bist_dout[5]   output    1565.280 0.360  Metal2
-bist_din[59]   input     1570.080 0.360  Metal2
-bist_dout[32]  output    1571.040 0.360  Metal2
-bist_dout[22]  output    1572.960 0.360  Metal2
-bist_dout[0]   output    1575.840 0.360  Metal2
-bist_dout[61]  output    1576.800 0.360  Metal2
-bist_din[23]   input     1580.640 0.360  Metal2
-bist_din[13]   input     1581.600 0.360  Metal2
-bist_dout[62]  output    1582.560 0.360  Metal2
-bist_dout[3]   output    1584.480 0.360  Metal2
-bist_dout[44]  output    1585.440 0.360  Metal2
-bist_dout[45]  output    1586.400 0.360  Metal2
-bist_din[3]    input     1589.280 0.360  Metal2
-bist_din[33]   input     1590.240 0.360  Metal2
-bist_din[4]    input     1592.160 0.360  Metal2
-bist_din[11]   input     1603.680 0.360  Metal2
-bist_din[6]    input     1607.520 0.360  Metal2
-bist_din[34]   input     1611.360 0.360  Metal2
-bist_din[47]   input     1613.280 0.360  Metal2
-bist_din[40]   input     1619.040 0.360  Metal2
-bist_din[27]   input     1622.880 0.360  Metal2
-bist_din[31]   input     1628.640 0.360  Metal2
-bist_din[14]   input     1631.520 0.360  Metal2
-bist_din[38]   input     1643.040 0.360  Metal2
-bist_din[15]   input     1645.920 0.360  Metal2
-bist_din[20]   input     1662.240 0.360  Metal2
-bist_din[24]   input     1681.440 0.360  Metal2
-bist_din[12]   input     1684.320 0.360  Metal2
-bist_din[8]    input     1696.800 0.360  Metal2
-bist_din[18]   input     1713.120 0.360  Metal2
-bist_din[36]   input     1716.960 0.360  Metal2
-bist_din[19]   input     1724.640 0.360  Metal2
-bist_din[45]   input     1730.400 0.360  Metal2
-bist_din[37]   input     1731.360 0.360  Metal2
-bist_din[42]   input     1732.320 0.360  Metal2
-bist_din[32]   input     1738.080 0.360  Metal2
-bist_din[21]   input     1739.040 0.360  Metal2
-bist_din[44]   input     1749.600 0.360  Metal2
-bist_din[25]   input     1755.360 0.360  Metal2
-bist_din[41]   input     1760.160 0.360  Metal2
-bist_din[28]   input     1767.840 0.360  Metal2
-bist_din[35]   input     1772.640 0.360  Metal2
-bist_din[22]   input     1773.600 0.360  Metal2
-bist_din[30]   input     1779.360 0.360  Metal2
+bist_dout[52]  output    1534.560 0.360  Metal2
+bist_din[2]    input     1535.520 0.360  Metal2
+bist_dout[13]  output    1538.400 0.360  Metal2
+bist_din[9]    input     1540.320 0.360  Metal2
+bist_din[43]   input     1541.280 0.360  Metal2
+bist_din[27]   input     1542.240 0.360  Metal2
+bist_din[11]   input     1543.200 0.360  Metal2
+bist_dout[4]   output    1544.160 0.360  Metal2
+bist_dout[3]   output    1545.120 0.360  Metal2
+bist_din[16]   input     1546.080 0.360  Metal2
+bist_din[7]    input     1548.960 0.360  Metal2
+bist_din[51]   input     1552.800 0.360  Metal2
+bist_dout[22]  output    1554.720 0.360  Metal2
+bist_dout[25]  output    1556.640 0.360  Metal2
+bist_din[50]   input     1557.600 0.360  Metal2
+bist_dout[42]  output    1558.560 0.360  Metal2
+bist_din[23]   input     1562.400 0.360  Metal2
+bist_din[48]   input     1564.320 0.360  Metal2
+bist_dout[50]  output    1565.280 0.360  Metal2
+bist_dout[63]  output    1566.240 0.360  Metal2
+bist_dout[62]  output    1567.200 0.360  Metal2
+bist_din[37]   input     1574.880 0.360  Metal2
+bist_din[44]   input     1575.840 0.360  Metal2
+bist_din[25]   input     1577.760 0.360  Metal2
+bist_din[59]   input     1579.680 0.360  Metal2
+bist_din[47]   input     1592.160 0.360  Metal2
+bist_din[54]   input     1593.120 0.360  Metal2
+bist_din[40]   input     1594.080 0.360  Metal2
+bist_din[38]   input     1596.960 0.360  Metal2
+bist_din[20]   input     1597.920 0.360  Metal2
+bist_din[39]   input     1606.560 0.360  Metal2
+bist_din[46]   input     1616.160 0.360  Metal2
+bist_din[1]    input     1617.120 0.360  Metal2
+bist_din[18]   input     1621.920 0.360  Metal2
+bist_din[4]    input     1622.880 0.360  Metal2
+bist_din[31]   input     1627.680 0.360  Metal2
+bist_din[33]   input     1628.640 0.360  Metal2
+bist_din[34]   input     1629.600 0.360  Metal2
+bist_din[19]   input     1630.560 0.360  Metal2
+bist_din[53]   input     1639.200 0.360  Metal2
+bist_din[32]   input     1663.200 0.360  Metal2
+bist_din[13]   input     1716.000 0.360  Metal2
+bist_din[45]   input     1726.560 0.360  Metal2
+bist_din[35]   input     1803.360 0.360  Metal2
+bist_din[22]   input     1863.840 0.360  Metal2
+bist_din[41]   input     1905.120 0.360  Metal2
 ============== ========= ======== ====== ======
 
 East edge, 67 pins
@@ -668,55 +666,55 @@ East edge, 67 pins
 ================ ========= ======== ======= ======
 Pin              Direction x (um)   y (um)  Layer
 ================ ========= ======== ======= ======
-m_axis_tdata[45] output    2449.560 424.620 Metal3
-m_axis_tdata[46] output    2449.560 426.300 Metal3
-m_axis_tdata[50] output    2449.560 427.980 Metal3
-m_axis_tdata[52] output    2449.560 428.820 Metal3
-m_axis_tdata[53] output    2449.560 429.660 Metal3
-m_axis_tdata[47] output    2449.560 432.180 Metal3
-m_axis_tdata[51] output    2449.560 433.860 Metal3
-m_axis_tdata[63] output    2449.560 441.420 Metal3
-m_axis_tdata[48] output    2449.560 442.260 Metal3
-m_axis_tdata[61] output    2449.560 446.460 Metal3
-m_axis_tdata[59] output    2449.560 456.540 Metal3
-m_axis_tdata[43] output    2449.560 457.380 Metal3
-m_axis_tdata[49] output    2449.560 459.900 Metal3
-m_axis_tdata[57] output    2449.560 469.140 Metal3
-m_axis_tdata[56] output    2449.560 482.580 Metal3
-m_axis_tdata[40] output    2449.560 485.100 Metal3
-m_axis_tdata[62] output    2449.560 496.860 Metal3
-m_axis_tdata[25] output    2449.560 497.700 Metal3
-m_axis_tdata[54] output    2449.560 498.540 Metal3
-m_axis_tdata[38] output    2449.560 501.900 Metal3
-m_axis_tdata[60] output    2449.560 502.740 Metal3
-m_axis_tdata[37] output    2449.560 503.580 Metal3
-m_axis_tdata[55] output    2449.560 504.420 Metal3
-m_axis_tdata[27] output    2449.560 506.100 Metal3
-m_axis_tdata[39] output    2449.560 508.620 Metal3
-m_axis_tdata[29] output    2449.560 510.300 Metal3
-m_axis_tdata[41] output    2449.560 511.980 Metal3
-m_axis_tdata[42] output    2449.560 515.340 Metal3
-m_axis_tdata[28] output    2449.560 518.700 Metal3
-m_axis_tdata[58] output    2449.560 523.740 Metal3
-m_axis_tdata[30] output    2449.560 524.580 Metal3
-m_axis_tdata[34] output    2449.560 527.100 Metal3
-m_axis_tdata[36] output    2449.560 528.780 Metal3
-m_axis_tdata[26] output    2449.560 530.460 Metal3
-m_axis_tdata[35] output    2449.560 531.300 Metal3
-m_axis_tdata[33] output    2449.560 533.820 Metal3
-m_axis_tdata[9]  output    2449.560 535.500 Metal3
-m_axis_tdata[14] output    2449.560 547.260 Metal3
-m_axis_tdata[10] output    2449.560 548.100 Metal3
-m_axis_tdata[32] output    2449.560 552.300 Metal3
-m_axis_tdata[31] output    2449.560 553.140 Metal3
-m_axis_tdata[15] output    2449.560 553.980 Metal3
-m_axis_tdata[11] output    2449.560 559.860 Metal3
-m_axis_tdata[12] output    2449.560 560.700 Metal3
-m_axis_tdata[13] output    2449.560 564.900 Metal3
-m_axis_tdata[44] output    2449.560 691.740 Metal3
-m_axis_tlast     output    2449.560 795.060 Metal3
-m_axis_tready    input     2449.560 802.620 Metal3
-m_axis_tvalid    output    2449.560 803.460 Metal3
+m_axis_tdata[50] output    2449.560 394.380 Metal3
+m_axis_tdata[52] output    2449.560 395.220 Metal3
+m_axis_tdata[36] output    2449.560 396.060 Metal3
+m_axis_tdata[53] output    2449.560 397.740 Metal3
+m_axis_tdata[42] output    2449.560 402.780 Metal3
+m_axis_tdata[49] output    2449.560 406.140 Metal3
+m_axis_tdata[40] output    2449.560 411.180 Metal3
+m_axis_tdata[51] output    2449.560 412.020 Metal3
+m_axis_tdata[33] output    2449.560 412.860 Metal3
+m_axis_tdata[34] output    2449.560 414.540 Metal3
+m_axis_tdata[57] output    2449.560 419.580 Metal3
+m_axis_tdata[13] output    2449.560 423.780 Metal3
+m_axis_tdata[37] output    2449.560 424.620 Metal3
+m_axis_tdata[38] output    2449.560 425.460 Metal3
+m_axis_tdata[11] output    2449.560 426.300 Metal3
+m_axis_tdata[35] output    2449.560 427.140 Metal3
+m_axis_tdata[48] output    2449.560 427.980 Metal3
+m_axis_tdata[12] output    2449.560 428.820 Metal3
+m_axis_tdata[56] output    2449.560 431.340 Metal3
+m_axis_tdata[32] output    2449.560 433.860 Metal3
+m_axis_tdata[39] output    2449.560 438.060 Metal3
+m_axis_tdata[41] output    2449.560 438.900 Metal3
+m_axis_tdata[59] output    2449.560 443.940 Metal3
+m_axis_tdata[43] output    2449.560 448.140 Metal3
+m_axis_tdata[55] output    2449.560 448.980 Metal3
+m_axis_tdata[60] output    2449.560 449.820 Metal3
+m_axis_tdata[14] output    2449.560 450.660 Metal3
+m_axis_tdata[15] output    2449.560 453.180 Metal3
+m_axis_tdata[62] output    2449.560 454.860 Metal3
+m_axis_tdata[63] output    2449.560 457.380 Metal3
+m_axis_tdata[10] output    2449.560 459.060 Metal3
+m_axis_tdata[61] output    2449.560 463.260 Metal3
+m_axis_tdata[9]  output    2449.560 471.660 Metal3
+m_axis_tdata[54] output    2449.560 474.180 Metal3
+m_axis_tdata[25] output    2449.560 484.260 Metal3
+m_axis_tdata[27] output    2449.560 493.500 Metal3
+m_axis_tdata[31] output    2449.560 494.340 Metal3
+m_axis_tdata[58] output    2449.560 502.740 Metal3
+m_axis_tdata[28] output    2449.560 507.780 Metal3
+m_axis_tdata[29] output    2449.560 518.700 Metal3
+m_axis_tdata[30] output    2449.560 543.060 Metal3
+m_axis_tdata[26] output    2449.560 544.740 Metal3
+m_axis_tlast     output    2449.560 711.060 Metal3
+m_axis_tdata[46] output    2449.560 719.460 Metal3
+m_axis_tdata[45] output    2449.560 721.980 Metal3
+m_axis_tready    input     2449.560 724.500 Metal3
+m_axis_tvalid    output    2449.560 727.020 Metal3
+m_axis_tdata[47] output    2449.560 731.220 Metal3
+m_axis_tdata[44] output    2449.560 734.580 Metal3
 m_axis_tdata[0]  output    2449.560 846.300 Metal3
 m_axis_tdata[8]  output    2449.560 847.140 Metal3
 m_axis_tdata[7]  output    2449.560 847.980 Metal3

@@ -33,6 +33,9 @@ signoff4     4349b16   signoff  -0.280     -0.560    +0.049    0        0      2
 eco-s4       61b6025   route    +0.399     0.000     +0.044    0        0      2,350,980      signoff_fourth.rst (copy of signoff4)
 signoff5     5284beb   signoff  +0.228     0.000     +0.074    0        0      2,347,300      signoff_fifth.rst (skew 0.702 ns)
 eco-s5       ea1d1f3   route    0.00       0.00      0.00      0        0      n/a            signoff_fifth.rst (copy of signoff5, skew 0.611 ns)
+grt-t6       ef13f40   grt      0.00       0.00      0.00      0        n/a    n/a            signoff_sixth.rst (estimated skew 0.512 ns)
+grt-t6b      ef13f40+  grt      0.00       0.00      0.00      0        n/a    n/a            signoff_sixth.rst (branch copy, not committed)
+signoff6     ef13f40   signoff  +0.358     0.000     +0.083    0        0      2,346,823      signoff_sixth.rst (skew 0.566 ns)
 ============ ========= ======== ========== ========= ========= ======== ====== ============== ================================
 
 Area is the logic cell area for synthesis (buffers and ties aside) and

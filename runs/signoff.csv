@@ -3,17 +3,17 @@ hamal_cht,bench_body_latency_symbols,897
 hamal_cht,bench_input_stall_cycles,0
 hamal_cht,bench_set_beats,7
 hamal_cht,bench_set_cycles,7
-hamal_cht,cell_area_um2,1.50404e+06
+hamal_cht,cell_area_um2,1.50313e+06
 hamal_cht,core_area_um2,3.94015e+06
 hamal_cht,die_area_um2,4.0284e+06
-hamal_cht,excepted_endpoints,226
+hamal_cht,excepted_endpoints,234
 hamal_cht,exceptions,14
-hamal_cht,hold_slack_ns,0.007743
+hamal_cht,hold_slack_ns,0.083119
 hamal_cht,max_delays_ns,8.33
 hamal_cht,period_ns,8.33
-hamal_cht,power_mw,52.8347
+hamal_cht,power_mw,52.2474
 hamal_cht,set_cycles_over_beats,0
-hamal_cht,setup_slack_ns,0.092804
-hamal_cht,synth_cells,154656
-hamal_cht,timed_endpoints,58305
-hamal_cht,wire_length_um,4.69995e+06
+hamal_cht,setup_slack_ns,0.358328
+hamal_cht,synth_cells,150862
+hamal_cht,timed_endpoints,57825
+hamal_cht,wire_length_um,4.77197e+06

@@ -116,3 +116,11 @@ Open
   3 h when this record was written, so the DRC result, the record file and
   the own checks after the sign-off command (views, scan shift, four-state
   reset, floorplan) are not in it.
+
+Afterwards
+----------
+
+The run and the third repair trial were stopped with the machine before
+either finished, so signoff5 has no DRC result and no record file, and the
+third trial has no figures. The ring band and the SRAM lead were taken up
+in signoff6 (runs record "Sixth sign-off").
