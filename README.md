@@ -11,16 +11,14 @@ memory and the RLS history).
 
 ![Routed block](runs/route_sixth.png)
 
-The block is **not yet signed off**. The latest whole run, signoff6, is
-`make signoff` on a clean checkout of ef13f40 (runs/signoff_sixth.rst),
-12 threads, 3 h 32 min. Every sign-off group passed except `rebuilt`, which
-compared the views committed from the run before (signoff5) with its own
-and could not pass. The project's own checks after the command all passed:
-clock insertion delay and skew at both corners, the views, scan shift
-through all eight chains, the four-state reset and the floorplan of the
-final database. `signoff/pending` is empty. The views in `views/` were
-then committed from signoff6 (54bff13), and the release run, `make signoff`
-on a clean checkout of that commit, had not finished when this was written.
+The block is **signed off** at release 1.0 (tag `v1.0`, commit 54bff13).
+The release run, `make signoff` on a clean checkout of 54bff13 on 12
+threads, ended SIGNOFF PASS, and every own check passed: clock insertion
+delay and skew at both corners, the views, scan shift through all eight
+chains, the four-state reset and the floorplan of the final database.
+`signoff run signoff/hamal_cht.toml --release` on that build ended
+SIGNOFF PASS. The release run rebuilt the committed views exactly, and its
+figures equal those of signoff6 below (doc/release_notes.rst).
 
 The DRC runs the kit's main rules. Its extra rules ran flat on one thread,
 and two of their parts had not finished after 3.5 h in signoff5, so the
