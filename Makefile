@@ -154,8 +154,16 @@ signoff: final
 	$(MAKE) views || status=1; \
 	signoff run signoff/hamal_cht.toml --out $(SIGNOFF_OUT) -j 8 --record || status=1; \
 	$(MAKE) check-clock-final || status=1; \
+	$(MAKE) divider-loop || status=1; \
 	$(MAKE) check-views || status=1; \
 	SCAN_ODB=$(FLOW_RESULTS)/6_final.odb $(MAKE) scan-shift || status=1; \
 	$(MAKE) reset-xprop || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	exit $$status
+
+# Divider loop on the sign-off run's slow extraction, with the func constraints
+DIVIDER_SDC ?= constraints/func.sdc
+.PHONY: divider-loop
+divider-loop:
+	DIVIDER_ODB=$(FLOW_RESULTS)/6_final.odb DIVIDER_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
+	  DIVIDER_SDC=$(DIVIDER_SDC) $(CHECK) flow/divider_loop.tcl

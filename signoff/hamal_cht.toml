@@ -17,6 +17,26 @@ gds = "$results/6_final.gds"
 [decks]
 extra_rules = false
 
+# Corners on the kit's own Liberty
+# The flow, the views and the own checks read the standard cells from the kit (revision 0.1.4).
+# Without these entries the sign-off reads the flow platform's copy, an earlier revision whose
+# logic cells are about 3% faster, so the signed-off slack would not be that of the hand-off
+# models.
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
@@ -208,6 +228,14 @@ build = "sed -i '/^  PIN m_axis_tlast$/,/^  END m_axis_tlast$/s/RECT .*/RECT  0 
 command = "make check-views"
 says = "m_axis_tlast is on the west edge, planned east"
 needs = ["build/views/hamal_cht.v", "build/flow/results/ihp-sg13g2/hamal_cht/base/6_final.odb"]
+
+# A two-cycle exception on the divider loop
+[[fault]]
+name = "divider_loop_multicycle"
+build = "printf '%s\\n' 'set_multicycle_path 2 -setup -from [get_cells {u_rls.u_divider.remainder*}] -to [get_cells {u_rls.u_divider.remainder*}]' >> constraints/func.sdc"
+command = "DIVIDER_ODB=$results/6_final.odb DIVIDER_SPEF=$results/6_final.spef DIVIDER_SDC=constraints/func.sdc openroad -exit -no_init -threads 4 flow/divider_loop.tcl"
+says = "is not timed as a single cycle"
+needs = ["$results/6_final.odb", "$results/6_final.spef"]
 
 # Committed hand-off views, held equal to those of the build
 [[rebuilt]]
