@@ -67,7 +67,8 @@
       "+test=reset_both",
       "+test=bist",
       "+test=arith",
-      "+test=dense"
+      "+test=dense",
+      "+test=limits"
     ]
   },
   "spec": "doc/spec.rst",

@@ -25,7 +25,8 @@ RESET_AT = {False: 3100, True: 3600}
 
 
 class Tap:
-    def __init__(self, delay, gain, phase_degrees, doppler_degrees=0.0, drift=0.0, shifts=(0,)):
+    def __init__(self, delay, gain, phase_degrees, doppler_degrees=0.0, drift=0.0, shifts=(0,), levels=(1.0,),
+                 frame_length=4725):
         self.delay = delay
         self.gain = gain * cmath.exp(1j * math.radians(phase_degrees))
 
@@ -33,14 +34,19 @@ class Tap:
         self.turn = math.radians(doppler_degrees) / 4725
         self.drift = drift / 4725
 
-        # Whole-symbol delay shifts, one per 4725 symbols. Each takes over LEAD_IN
-        # symbols ahead of a PN945 header, so a header sees a single integer delay.
+        # Whole-symbol delay shifts and gain levels, one per frame_length symbols. Each
+        # takes over LEAD_IN symbols ahead of a header of that length, so a header sees a
+        # single integer delay and a single gain.
         self.shifts = shifts
+        self.levels = levels
+        self.frame_length = frame_length
 
     def at(self, t):
-        shift = self.shifts[min(t // 4725, len(self.shifts) - 1)]
+        frame = t // self.frame_length
+        shift = self.shifts[min(frame, len(self.shifts) - 1)]
+        level = self.levels[min(frame, len(self.levels) - 1)]
         delay = self.delay + shift + self.drift * t
-        return delay, self.gain * cmath.exp(1j * self.turn * t)
+        return delay, level * self.gain * cmath.exp(1j * self.turn * t)
 
 
 class Stimulus:
@@ -62,7 +68,7 @@ class Stimulus:
             self.tx.append(self.qam())
             self.flags.append((0, 0))
 
-    def frame(self, pn945, frame_start=True, header_values=None):
+    def frame(self, pn945, frame_start=True, header_values=None, body_length=model.BODY_LEN):
         header = model.HEADERS[pn945]
         self.frame_starts.append(len(self.tx))
         self.pn945.append(pn945)
@@ -73,7 +79,7 @@ class Stimulus:
             else:
                 self.tx.append(complex(chip * header_values[0], chip * header_values[1]))
             self.flags.append((1 if frame_start and i == 0 else 0, int(pn945)))
-        for _ in range(model.BODY_LEN):
+        for _ in range(body_length):
             self.tx.append(self.qam())
             self.flags.append((0, int(pn945)))
 
@@ -335,6 +341,48 @@ def arith():
     return stim, stim.received([Tap(0, 1.0, 0)], 0.0)
 
 
+# Header values and m of the limits case, picked with the model. The first RLS update of
+# slots 2 and 3 lands on rounding ties in the gain and weight sums, and the taps of body 2
+# saturate in both slots.
+LIMITS_FORGET = 2
+LIMITS_VALUES = [(200, -200), (-131, 112), (-244, 172), (-255, -255)]
+LIMITS_LAST = (250, 250)
+
+
+def limits():
+    """RLS rounding ties, tap saturation in slots past the first pair, and a ranked list
+    that fills up with its last lag not the weakest.
+
+    Frame 0 has two weak paths, which take slots 0 and 1. Two full-scale paths of opposite
+    sign join in frame 1 and take slots 2 and 3, and the weak paths leave after it. The
+    weak gains cancel in the strong lags, so the strong snapshots are exactly 128 v and
+    -128 v, and the RLS sums of the first update fall on rounding ties. In the last frame
+    twelve paths of falling gain take over, except that the one of largest delay is
+    stronger than the five before it.
+    """
+    stim = Stimulus(112)
+    stim.lead_in()
+    for header in LIMITS_VALUES:
+        stim.frame(False, header_values=header)
+    stim.frame(False, header_values=LIMITS_LAST, body_length=800)
+    stim.event(0, CONFIG_AT, f"C 0 {model.DEFAULT_CONFIG[1]} {LIMITS_FORGET}")
+
+    frames = len(LIMITS_VALUES)
+    strong = (0,) + (1,) * (frames - 1) + (0,)
+    weak = (1, 1) + (0,) * frames
+    last = (0,) * frames + (1,)
+    taps = [
+        Tap(0, 1.0, 0, levels=strong, frame_length=4200),
+        Tap(5, -1.0, 0, levels=strong, frame_length=4200),
+        Tap(20, 0.125, 0, levels=weak, frame_length=4200),
+        Tap(40, -0.125, 0, levels=weak, frame_length=4200),
+    ]
+    gains = [0.20 - 0.01 * k for k in range(11)] + [0.15]
+    for k, gain in enumerate(gains):
+        taps.append(Tap(3 * k, gain, 0, levels=last, frame_length=4200))
+    return stim, stim.received(taps, 0.0)
+
+
 BUILDERS = {
     "workload": workload,
     "pn420": pn420,
@@ -347,6 +395,7 @@ BUILDERS = {
     "bist": bist,
     "arith": arith,
     "dense": dense,
+    "limits": limits,
 }
 
 
