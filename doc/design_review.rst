@@ -86,4 +86,8 @@ C9   medium   Slow skew 0.702 ns: the u_cir SRAM clock lands ahead of every  Bra
               on buffers south of the stacks (signoff5).                     inside the register window.
 C10  low      The kit's extra DRC rules run flat on one thread and two of    None. The sign-off runs the main rules only, as a release of   signoff6 (drc, main rules)
               their parts had not finished after 3.5 h (signoff5).           over 10,000 cells does, and the extra rules stay unchecked.
+C11  medium   The sign-off read the flow platform's older standard-cell      The sign-off corners name the kit's Liberty files, which the   release 1.1 run (slack,
+              Liberty (0.1.3), the flow, views and own checks the kit's      flow, the views and the own checks read.                       rebuilt)
+              (0.1.4): setup +0.358 ns signed off against +0.156 ns on
+              the hand-off models' library (release 1.0 run).
 ==== ======== ============================================================= ============================================================== ===========================

@@ -11,11 +11,11 @@ on the south edge. The outline is 2449.92 x 1644.30 um and holds six
 single-port SRAMs. Ports and registers are specified in the interface
 description, and the algorithm, clocking and floorplan in the specification.
 
-The block is not signed off yet. Unless another run is named, figures on
-this page come from signoff6, ``make signoff`` on a clean checkout of
-ef13f40 (run record "Sixth sign-off"), which is the latest whole sign-off
-run, and the committed views were built by it. They will be replaced by the
-figures of the release run.
+The block is signed off at release 1.1 (tag ``v1.1``, commit 3fa8b6a).
+Unless another run is named, figures on this page come from its release
+run, ``make signoff`` on a clean checkout of 3fa8b6a (run record "Release
+runs"), which rebuilt the committed views exactly. The sign-off, the flow,
+the views and the own checks all read the kit's standard-cell Liberty.
 
 Views
 -----
@@ -59,7 +59,10 @@ clocks with the func case values, without port drivers or loads, so the
 chip's own drivers are not counted twice. The clock pins take the slew of
 the latency report, and their clock tree path is set to the report's
 ``balance`` figure. The area is that of the whole outline, and ``VDD`` and
-``VSS`` are supply pins.
+``VSS`` are supply pins. The models read the kit's standard-cell Liberty, as
+the sign-off does, and the kit's SRAM Liberty, whose tables equal those of
+the copy that the sign-off reads, so their arcs follow the signed-off
+timing.
 
 Each SDC is the mode's constraints read on the routed block with both
 corners loaded and written back as plain SDC, so it needs none of the
@@ -91,19 +94,19 @@ Clocks
 ------
 
 ``clk`` enters on the west edge and drives one tree, rooted near the middle
-of the die, to 9,216 flops and the six SRAM clock pins. The top must
+of the die, to 9,136 flops and the six SRAM clock pins. The top must
 balance it against the synchronizer and the equalizer. The figure to
 balance to is the ``balance`` line of each corner in the clock latency
 report, the mean latency of the ``clk`` flops from the ``clk`` pin, and the
 port budgets below count from that same mean. The latest clock pin is
 given as its late arrival, counted with the port buffer.
 
-====== ===================== ========= ========= ========= ========
+====== ===================== ========= ========= ========= ===========
 Corner Conditions            Balance   Latest    Skew      Run
-====== ===================== ========= ========= ========= ========
-slow   1.08 V, 125 C         1.670 ns  2.285 ns  0.566 ns  signoff6
-fast   1.32 V, -40 C         0.754 ns  1.122 ns  0.342 ns  signoff6
-====== ===================== ========= ========= ========= ========
+====== ===================== ========= ========= ========= ===========
+slow   1.08 V, 125 C         1.670 ns  2.285 ns  0.566 ns  release 1.1
+fast   1.32 V, -40 C         0.754 ns  1.122 ns  0.342 ns  release 1.1
+====== ===================== ========= ========= ========= ===========
 
 The limits are 2.7 ns of insertion delay and 0.6 ns of skew at both
 corners, and both are met. The top should allow for the full spread of
@@ -223,13 +226,13 @@ and the top of the straps crosses all 32 straps of each net, so the chip
 can choose its own TopMetal2 pitch. More straps lower the drop in the chip
 grid, which adds to the block's own.
 
-=============================== ======================== ========
+=============================== ======================== ===========
 Figure                          Value                    Run
-=============================== ======================== ========
-power, sustained PN945 workload 52.3 mW (typical, 1.2 V) signoff6
-static IR drop, ``VDD``         0.10% (1.23 mV)          signoff6
-static IR drop, ``VSS``         0.10% (1.24 mV)          signoff6
-=============================== ======================== ========
+=============================== ======================== ===========
+power, sustained PN945 workload 52.8 mW (typical, 1.2 V) release 1.1
+static IR drop, ``VDD``         0.10% (1.24 mV)          release 1.1
+static IR drop, ``VSS``         0.10% (1.26 mV)          release 1.1
+=============================== ======================== ===========
 
 The power is that of the bench's sustained PN945 workload at the typical
 corner (1.20 V, 25 C). Its activity comes from a simulation without cell
@@ -237,7 +240,7 @@ delays, so glitch power is left out, and the SRAMs count with the power
 tables of the kit's Liberty views. The figure is therefore an estimate. The
 IR drop was computed with every TopMetal1 strap as an ideal feed. The limit
 of 3% per rail covers the chip's grid and the block together, so the chip's
-drop from its supply to these straps must stay within 2.84% at the block's
+drop from its supply to these straps must stay within 2.89% at the block's
 current of about 44 mA.
 
 Keep-outs
@@ -250,7 +253,7 @@ its routing over the block. The signal pins sit on the outline on Metal2
 (south) and Metal3 (west and east), and the chip connects them from
 outside. The block needs no halo of its own, because its rows start
 10.08 um inside the west and east edges and 11.34 um inside the south and
-north edges. In the signoff6 abstract the obstructions end at y = 1633.59
+north edges. In the release abstract the obstructions end at y = 1633.59
 um, the top of the block's grid, so the 10.71 um strip along the north edge
 is open in the abstract although it lies inside the outline. The chip
 should treat it as part of the block.
@@ -298,8 +301,8 @@ Scan
 Full scan uses eight chains on ``clk``, from ``scan_in[k]`` to
 ``scan_out[k]``. The chains are stitched in placement order after global
 placement. Each takes one column of the die, chain 0 the westernmost, and
-starts and ends near the south edge where its pins are. In signoff6 they
-held 1,160 or 1,161 flops each (9,285 in all), and the shift simulation on
+starts and ends near the south edge where its pins are. In the release
+run they held 1,160 or 1,161 flops each (9,285 in all), and the shift simulation on
 the final database passed all eight. The order of every chain is written to
 ``build/flow/reports/ihp-sg13g2/hamal_cht/base/scan_chains.txt``, and the
 netlist view contains the stitched chains.
@@ -326,13 +329,11 @@ must not use it then.
 Open items and limits
 ---------------------
 
-The open sign-off items stand in ``signoff/pending``, which is empty. In
-signoff6 (clean checkout of ef13f40, run record "Sixth sign-off") every
-sign-off group passed except ``rebuilt``, which held the views committed
-from the run before against signoff6's own, and every own check passed.
-The committed views come from signoff6. Their ``balance`` figures are
-1.670 ns (slow) and 0.754 ns (fast) for ``clk``. The release run rebuilds
-them from a clean checkout of the commit that holds them.
+The open sign-off items stand in ``signoff/pending``, which is empty. The
+release run of 3fa8b6a passed every sign-off group, and every own check
+passed with it (clock latency and skew, divider loop, views, scan shift,
+four-state reset, floorplan). Its ``rebuilt`` check held the committed
+views equal to the ones it built.
 
 The views and the sign-off have these limits as well.
 
@@ -349,14 +350,18 @@ The views and the sign-off have these limits as well.
 - Clock skew at slow is 0.566 ns against 0.6 ns. The latest registers sit
   in the west band between the stacked SRAMs, the earliest behind the
   u_traj clock gates.
+- The models and the sign-off read the kit's standard-cell Liberty
+  (revision 0.1.4). The flow platform carries an older copy (0.1.3) whose
+  logic cells are about 3% faster. A top that is timed with the older copy
+  sees the block's internal setup slack about 0.2 ns better than signed
+  off, so the top should read the kit's files too.
 
 Pin list
 --------
 
-The tables below were written from the final database of signoff6 by
-``make pin-table``, which rewrites them from the final database in
-``build/flow``. The pin plan is fixed, and the tables will be written again
-from the final database of the release run.
+The tables below were written by ``make pin-table`` from the final
+database of the release run. The target rewrites them from the final
+database in ``build/flow``.
 
 .. pin table begin
 

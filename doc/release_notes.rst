@@ -1,32 +1,62 @@
-Hamal-CHT release 1.0
-=====================
+Hamal-CHT release notes
+=======================
 
-Release 1.0 is the ``hamal_cht`` block at commit 54bff13, tagged
-``v1.0``. Its figures come from the release run, ``make signoff`` on a clean
-checkout of that commit on 12 threads (run record "Release run"). The
-release commit holds the views that signoff6 built from the same flow
-inputs, and the release run's ``rebuilt`` check holds them equal to its own.
+Release 1.1
+-----------
 
-The release run ended ``SIGNOFF PASS hamal_cht: 31 passed; not applicable:
-frozen, levels, record``, and every own check passed (clock, views, scan
-shift, four-state reset, floorplan). ``signoff run signoff/hamal_cht.toml
---release`` on the same build ended ``SIGNOFF PASS hamal_cht: 32 passed;
-not applicable: frozen, levels``.
+Release 1.1 is the ``hamal_cht`` block at commit 3fa8b6a, tagged
+``v1.1``. Its figures come from the release run, ``make signoff`` on a
+clean checkout of that commit on 12 threads (run record "Release runs").
+
+The layout, the netlist and the views are those of release 1.0. The flow
+is deterministic at a fixed thread count, and the release run routed a
+database identical to release 1.0's and rebuilt the committed views
+exactly. Two things changed:
+
+- The sign-off now reads the kit's standard-cell Liberty (revision 0.1.4)
+  at every corner, the library that the flow, the own checks and the
+  hand-off models read. Release 1.0 was signed off on the flow platform's
+  older copy (0.1.3), whose logic cells are about 3% faster, so its
+  signed-off setup slack was 0.2 ns better than that of the models.
+- ``make divider-loop`` times the divider's remainder loop on the sign-off
+  extraction and fails on negative slack or on any exception on the loop.
+  It runs inside ``make signoff``, and a planted two-cycle exception is a
+  fault entry of the sign-off configuration.
+
+The release run ended ``SIGNOFF PASS hamal_cht: 31 passed; not
+applicable: frozen, levels, record``, and every own check passed (clock,
+divider loop, views, scan shift, four-state reset, floorplan).
+``signoff run signoff/hamal_cht.toml --release`` on the same build was
+still running when these notes were written.
+
+============================== ==================== ====================
+Figure                         Release 1.0          Release 1.1
+============================== ==================== ====================
+standard-cell Liberty          flow platform, 0.1.3 kit, 0.1.4
+setup, func slow               +0.358 ns            +0.156 ns
+hold, slow                     +0.333 ns            +0.314 ns
+hold, fast                     +0.083 ns            +0.055 ns
+clock skew, slow (own check)   0.566 ns             0.566 ns
+power, workload, typical       52.25 mW             52.81 mW
+============================== ==================== ====================
 
 Hand-off set
 ------------
 
 The small views are committed under ``views/``. The GDS, the netlist and
 the SPEF are build products of ``make views`` in ``build/views``, and their
-checksums below are those of the release run.
+checksums below are those of the release 1.1 run. The netlist equals
+release 1.0's byte for byte. The SPEF files differ from release 1.0's only
+in their date line, and the GDS only in the time stamps of its library and
+structure records.
 
 ========================== ===================================== ================================================================
 File                       Contents                              SHA-256
 ========================== ===================================== ================================================================
-hamal_cht.gds              GDS, SRAMs merged                     f106b9e76d03df67bb0fcfd91ed9fa4456ce5e13a1c090e110ac09c56d76c182
+hamal_cht.gds              GDS, SRAMs merged                     29ab428cd560bf04db6db0389475f2e2825975a5b5ed361d16ff34b74478ee8e
 hamal_cht.v                final netlist with scan               29e562a7b9db51900afba5733b83eacb7e3423ae79ce1256adc22a73596c3500
-hamal_cht_slow.spef        sign-off SPEF                         dcb701e0d3160dad67466d6f56c1cdb89fa2df96c893719d16cebfc4232634a4
-hamal_cht_fast.spef        sign-off SPEF                         b035e940ccedd71a8d6609ccf8a358bef8fea95d91c0f03bee132f7b93b278e9
+hamal_cht_slow.spef        sign-off SPEF                         069f2ec4d263e677a07f1cad42b623dd8d76f17259d3f82ca11682c5672435ba
+hamal_cht_fast.spef        sign-off SPEF                         0a16e792efdfb91632373b35589457129736c577239771f2f562f58f68e37596
 ========================== ===================================== ================================================================
 
 The integration notes describe the pins, clocks, resets, memory test, scan,
@@ -51,13 +81,29 @@ Known limits
   ``active & need_word`` term and the divider reset as seen from
   ``u_rls.read_valid``). Neither changes what the ports do, as the runs
   record "Surviving mutants" shows. Two other draws run outside the
-  sign-off caught fewer than 85% of their mutants, and those survivors were
-  not analysed.
+  sign-off (seeds 1 and 2) caught 20 and 24 of 30 with the release's bench.
+  The bench of 5a2fa81, committed after the release, catches 26 and 27 of
+  30. Two of their survivors (draw 2, mutants 21 and 29) have no killing
+  test, and seven are argued from the RTL to change no port, without a
+  proof.
 - Clock skew at slow is 0.566 ns against 0.6 ns. The latest registers sit
   in the west band between the stacked SRAMs.
+- A top that is timed with the flow platform's older Liberty sees the
+  block's internal setup slack about 0.2 ns better than signed off.
 
 Open rows of the design review
 ------------------------------
 
 Only C10 of the closure table is open: the kit's extra DRC rules are not
 run on this block. Every other row is fixed and covered by a run.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 54bff13, tagged ``v1.0``. Its release run ended
+``SIGNOFF PASS hamal_cht: 31 passed; not applicable: frozen, levels,
+record``, and its ``--release`` run ``SIGNOFF PASS hamal_cht: 32 passed;
+not applicable: frozen, levels``, both on the flow platform's Liberty. Its
+GDS, slow SPEF and fast SPEF had the SHA-256 checksums f106b9e7...,
+dcb701e0... and b035e940... (in full in the release notes of commit
+f04e4ad), and its netlist is the one listed above.

@@ -36,6 +36,9 @@ eco-s5       ea1d1f3   route    0.00       0.00      0.00      0        0      n
 grt-t6       ef13f40   grt      0.00       0.00      0.00      0        n/a    n/a            signoff_sixth.rst (estimated skew 0.512 ns)
 grt-t6b      ef13f40+  grt      0.00       0.00      0.00      0        n/a    n/a            signoff_sixth.rst (branch copy, not committed)
 signoff6     ef13f40   signoff  +0.358     0.000     +0.083    0        0      2,346,823      signoff_sixth.rst (skew 0.566 ns)
+release1     54bff13   signoff  +0.358     0.000     +0.083    0        0      2,346,823      release_runs.rst (release 1.0)
+kitlib       54bff13   signoff  +0.156     0.000     +0.055    n/a      n/a    n/a            release_runs.rst (timing groups, kit Liberty)
+release2     3fa8b6a   signoff  +0.156     0.000     +0.055    0        0      2,346,823      release_runs.rst (release 1.1)
 ============ ========= ======== ========== ========= ========= ======== ====== ============== ================================
 
 Area is the logic cell area for synthesis (buffers and ties aside) and
