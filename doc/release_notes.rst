@@ -26,8 +26,8 @@ exactly. Two things changed:
 The release run ended ``SIGNOFF PASS hamal_cht: 31 passed; not
 applicable: frozen, levels, record``, and every own check passed (clock,
 divider loop, views, scan shift, four-state reset, floorplan).
-``signoff run signoff/hamal_cht.toml --release`` on the same build was
-still running when these notes were written.
+``signoff run signoff/hamal_cht.toml --release`` on the same build ended
+``SIGNOFF PASS hamal_cht: 32 passed; not applicable: frozen, levels``.
 
 ============================== ==================== ====================
 Figure                         Release 1.0          Release 1.1

@@ -82,6 +82,17 @@ databases equal those of release 1.0 file for file, and every check passed::
   reset_xprop: PASS, 600 clk and 250 pclk cycles after reset with no unknown control output
   PASS check_floorplan: 0 failed
 
+``signoff run signoff/hamal_cht.toml --release`` on the same build took
+57 min and ended ``SIGNOFF PASS hamal_cht: 32 passed; not applicable:
+frozen, levels``, with ``record`` passing 20 of 20 against the figures
+that the release run wrote to runs/signoff.csv.
+
+A separate DRC run with the kit's extra rules (``--only drc`` with
+``decks.extra_rules = true``) was started on the release 1.0 GDS at 15:36
+on two threads. Its maximal deck was still running on one thread at 20:25,
+after 4 h 49 min, and it was stopped with the session, so the extra rules
+stay unchecked.
+
 The power rose from 52.25 to 52.81 mW and the IR drop by 0.002 points,
 since the typical corner now reads the kit's Liberty too. The own checks
 and the views read the same files as before and gave the same figures.

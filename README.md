@@ -17,7 +17,7 @@ threads, ended SIGNOFF PASS, and every own check passed: clock insertion
 delay and skew at both corners, the divider loop, the views, scan shift
 through all eight chains, the four-state reset and the floorplan of the
 final database. `signoff run signoff/hamal_cht.toml --release` on that
-build was still running when this was written. The run rebuilt the committed views exactly
+build ended SIGNOFF PASS (32 passed). The run rebuilt the committed views exactly
 (doc/release_notes.rst, runs/release_runs.rst).
 
 Release 1.1 signs off the layout of release 1.0 against the kit's
