@@ -90,7 +90,7 @@ that the release run wrote to runs/signoff.csv.
 A separate DRC run with the kit's extra rules (``--only drc`` with
 ``decks.extra_rules = true``) was started on the release 1.0 GDS at 15:36
 on two threads. Its maximal deck was still running on one thread at 20:25,
-after 4 h 49 min, and it was stopped with the session, so the extra rules
+after 4 h 49 min, and it was stopped then, so the extra rules
 stay unchecked.
 
 The power rose from 52.25 to 52.81 mW and the IR drop by 0.002 points,
