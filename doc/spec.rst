@@ -195,6 +195,69 @@ m   g       m   g       m   g       m   g       m   g
 
 The m register holds 1 to 15 (see the interface description).
 
+Schedule
+^^^^^^^^
+
+The engine has one 24x24 multiplier and one 50-bit accumulator. A
+continuing slot issues its 56 real products one a step, and each result is
+the rounded sum of its products and addend, accumulated in the order below.
+A product passes through six registers: the decoded step, the operands, the
+two 24x12 partial products, the whole product, the accumulator and the
+rounded result, so a result is written six steps after its last product
+and a product that reads it issues six steps after that product or later.
+The Written column gives the step at whose end the register loads.
+The history memory returns a word five steps after its read. The divider
+starts on the step that alpha is written and its quotient can be read 13
+steps later, and the products of e issue meanwhile.
+
+======= ====================================================== ========== =========
+Steps   Products, in issue order                               Result     Written
+======= ====================================================== ========== =========
+0-5     read words 2, 3, 4, 5, 0, 1                            state      4-9
+6-8     P11*u1.re, P12.re*u2.re, -P12.im*u2.im                 pi1.re     14
+9-11    P11*u1.im, P12.re*u2.im, P12.im*u2.re                  pi1.im     17
+12-14   P22*u2.re, P12.re*u1.re, P12.im*u1.im                  pi2.re     20
+15-17   P22*u2.im, P12.re*u1.im, -P12.im*u1.re                 pi2.im     23
+20-23   lambda, pi1.re*u1.re, pi1.im*u1.im, pi2.re*u2.re,      alpha      29
+        pi2.im*u2.im
+24-27   d.re, -w1.re*u1.re, -w1.im*u1.im, -w2.re*u2.re,        e.re       33
+        -w2.im*u2.im
+28-31   d.im, -w1.re*u1.im, w1.im*u1.re, -w2.re*u2.im,         e.im       37
+        w2.im*u2.re
+30      divider start with D = max(alpha, 2^17)                r          42
+33      u2 = u1, u1 = d                                        u          33
+34-35   write words 4, 5
+42-45   pi1.re*r, pi1.im*r, pi2.re*r, pi2.im*r                 k1, k2     48-51
+48-49   w1.re, k1.re*e.re, k1.im*e.im                          w1.re      55
+50-51   w1.im, k1.im*e.re, -k1.re*e.im                         w1.im      57
+52-53   w2.re, k2.re*e.re, k2.im*e.im                          w2.re      59
+54-55   w2.im, k2.im*e.re, -k2.re*e.im                         w2.im      61
+56-57   P11, -k1.re*pi1.re, -k1.im*pi1.im                      T11        63
+58      write word 0
+58-59   P22, -k2.re*pi2.re, -k2.im*pi2.im                      T22        65
+60-61   P12.re, -k1.re*pi2.re, -k1.im*pi2.im                   T12.re     67
+62      write word 1
+62-63   P12.im, -k1.im*pi2.re, k1.re*pi2.im                    T12.im     69
+64-67   w1.re*u1.re, w1.im*u1.im, w2.re*u2.re, w2.im*u2.im     p.re       73
+68-71   w1.re*u1.im, -w1.im*u1.re, w2.re*u2.im, -w2.im*u2.re   p.im       77
+72-75   T11*g, T22*g, T12.re*g, T12.im*g                       P          78-81
+78      load with p16 = sat16(rnd(p, 4))
+80, 82  write words 2, 3
+======= ====================================================== ========== =========
+
+An addend (lambda, d or an old state value) enters with the first product
+of its result, and every addend is read before any result of the slot
+overwrites it. T is kept in the P registers, so T11*g reads the register
+that T11 was written to. The next slot can be taken in step 82, so
+continuing slots follow each other every 83 cycles. A new slot takes 9
+cycles (step 0 loads the state and the load, steps 1 to 8 write its eight
+history words) and issues no product.
+
+The last slot of a header is bounded by 12 x 83 = 996 cycles at ``TAPS`` =
+12 and 1,992 at ``TAPS`` = 24. These figures are counted from the RTL's
+step table, and the engine's own bench measures them (see the
+verification section).
+
 Divider
 ^^^^^^^
 
@@ -273,17 +336,18 @@ arrived, body n-1 and header n take 4,725 of them, so 1,419 samples remain
 before the ingress overwrites the start of body n-1. The first set of body
 n-1 must leave within 1,400 symbol periods (22,222 cycles) of that sample.
 
-================================================= =============
-Step after the last sample of header n (PN945)    Cycles
-================================================= =============
-correlation, 32 passes, remaining after the end   13,900
-selection (overlapped) and matching               100
-RLS, 12 taps at 54 cycles                         650
-trajectory load and egress start                  60
-total, against 22,222                             14,710
-================================================= =============
+================================================= =========== ===========
+Step after the last sample of header n (PN945)    ``TAPS`` 12 ``TAPS`` 24
+================================================= =========== ===========
+correlation, 32 passes, remaining after the end   13,900      13,900
+selection (overlapped) and matching               100         100
+RLS, continuing slots at 83 cycles                1,000       2,000
+trajectory load and egress start                  60          60
+total, against 22,222                             15,060      16,060
+================================================= =========== ===========
 
-With ``TAPS`` = 24 the RLS takes 1,300 cycles. PN420 needs 16 passes of
+Every slot is counted as a continuing one, which is the longest case.
+PN420 needs 16 passes of
 270 samples and is not binding. Once the egress runs it sends a set every
 ``TAPS``/2 + 1 cycles against 15.873 cycles per input symbol, so it gains on
 the input. An output stall long enough to let the ingress reach the

@@ -1,9 +1,8 @@
 // Two-coefficient complex RLS update, one tap slot at a time.
-// A continuing slot reads its six state words from the history memory, runs a
-// fixed schedule of multiply-accumulate operations and one reciprocal, writes
-// the new state back and emits its load. Four 24x24 multipliers, each split
-// into two 24x12 halves over two pipeline stages, feed two accumulators, which
-// are rounded either as one sum or as two results.
+// A continuing slot reads its six state words from the history memory, issues
+// its 56 real products one a step through one 24x24 multiplier (two 24x12
+// halves over two stages) into one accumulator, computes one reciprocal while
+// the error terms issue, writes the new state back and emits its load.
 
 module rls_engine
   import hamal_pkg::*;
@@ -41,35 +40,90 @@ module rls_engine
   output logic [15:0]          load_p_q
 );
 
-  typedef enum logic [4:0] {
-    OP_NONE,
-    OP_PI1_RE,
-    OP_PI1_IM,
-    OP_PI2_RE,
-    OP_PI2_IM,
-    OP_E_RE,
-    OP_E_IM,
-    OP_ALPHA,
-    OP_K1,
-    OP_K2,
-    OP_W1,
-    OP_W2,
-    OP_T_DIAGONAL,
-    OP_T12,
-    OP_P_DIAGONAL,
-    OP_P12,
-    OP_PRED_RE,
-    OP_PRED_IM
-  } operation_t;
+  typedef enum logic [3:0] {
+    X_P11,
+    X_P22,
+    X_P12_RE,
+    X_P12_IM,
+    X_PI1_RE,
+    X_PI1_IM,
+    X_PI2_RE,
+    X_PI2_IM,
+    X_W1_RE,
+    X_W1_IM,
+    X_W2_RE,
+    X_W2_IM,
+    X_K1_RE,
+    X_K1_IM,
+    X_K2_RE,
+    X_K2_IM
+  } multiplicand_t;
 
-  localparam logic [5:0] CONTINUE_LAST_STEP = 6'd53;
-  localparam logic [5:0] NEW_LAST_STEP = 6'd8;
+  typedef enum logic [3:0] {
+    Y_ZERO,
+    Y_U1_RE,
+    Y_U1_IM,
+    Y_U2_RE,
+    Y_U2_IM,
+    Y_R,
+    Y_E_RE,
+    Y_E_IM,
+    Y_PI1_RE,
+    Y_PI1_IM,
+    Y_PI2_RE,
+    Y_PI2_IM,
+    Y_G
+  } multiplier_t;
+
+  typedef enum logic [3:0] {
+    A_NONE,
+    A_LAMBDA,
+    A_D_RE,
+    A_D_IM,
+    A_W1_RE,
+    A_W1_IM,
+    A_W2_RE,
+    A_W2_IM,
+    A_P11,
+    A_P22,
+    A_P12_RE,
+    A_P12_IM
+  } addend_t;
+
+  typedef enum logic [4:0] {
+    T_NONE,
+    T_PI1_RE,
+    T_PI1_IM,
+    T_PI2_RE,
+    T_PI2_IM,
+    T_ALPHA,
+    T_E_RE,
+    T_E_IM,
+    T_K1_RE,
+    T_K1_IM,
+    T_K2_RE,
+    T_K2_IM,
+    T_W1_RE,
+    T_W1_IM,
+    T_W2_RE,
+    T_W2_IM,
+    T_P11,
+    T_P22,
+    T_P12_RE,
+    T_P12_IM,
+    T_PRED_RE,
+    T_PRED_IM
+  } target_t;
+
+  localparam int ISSUE_BITS = 4 + 4 + 1 + 1 + 4 + 5;
+  localparam logic [6:0] CONTINUE_LAST_STEP = 7'd82;
+  localparam logic [6:0] NEW_LAST_STEP = 7'd8;
   localparam logic signed [23:0] ONE = 24'sd524288;
-  localparam logic signed [49:0] ROUND_BIAS = 50'sd262143;
+  localparam logic [17:0] ROUND_BIAS = 18'h3ffff;
 
   // Slot handshake and step counter
   logic       running;
-  logic [5:0] step;
+  logic [6:0] step;
   logic       slot_is_new;
   logic       last_step;
   logic       slot_take;
@@ -85,16 +139,16 @@ module rls_engine
   always_ff @(posedge clk) begin
     if (rst) begin
       running <= 1'b0;
-      step <= 6'd0;
+      step <= 7'd0;
       slot_is_new <= 1'b0;
     end else if (slot_take) begin
       running <= 1'b1;
-      step <= 6'd0;
+      step <= 7'd0;
       slot_is_new <= slot_new;
     end else if (last_step) begin
       running <= 1'b0;
     end else if (running) begin
-      step <= step + 6'd1;
+      step <= step + 7'd1;
     end
   end
 
@@ -169,10 +223,22 @@ module rls_engine
   end
 
   // Schedule
-  // A continuing slot reads words 2, 3, 4, 5, 0, 1 and has P and u from step 8
-  // and w from step 10. A result can be issued five steps after its operation,
-  // the divider starts at step 21 and its quotient is read from step 34.
-  operation_t op_issue;
+  // One product issues a step. A result is written six steps after its last
+  // product, so a product that reads it issues at least six steps later. The
+  // history words arrive five steps after their reads, the divider starts on
+  // the step that alpha is written and its quotient is read from step 43.
+  function automatic logic [ISSUE_BITS-1:0] product(input multiplicand_t x, input multiplier_t y,
+                                                    input logic negate, input logic first,
+                                                    input addend_t addend, input target_t target);
+    product = {x, y, negate, first, addend, target};
+  endfunction
+
+  localparam logic ADD = 1'b0;
+  localparam logic SUB = 1'b1;
+  localparam logic FIRST = 1'b1;
+  localparam logic NEXT = 1'b0;
+
+  logic [ISSUE_BITS-1:0] issue;
   logic       read_request;
   logic       write_request;
   logic [2:0] word;
@@ -182,7 +248,7 @@ module rls_engine
   logic       emit_load;
 
   always_comb begin
-    op_issue = OP_NONE;
+    issue = product(X_P11, Y_ZERO, ADD, NEXT, A_NONE, T_NONE);
     read_request = 1'b0;
     write_request = 1'b0;
     word = 3'd0;
@@ -192,77 +258,139 @@ module rls_engine
     emit_load = 1'b0;
 
     if (running & slot_is_new) begin
-      initialize = (step == 6'd0);
-      emit_load = (step == 6'd0);
-      write_request = (step != 6'd0);
-      word = 3'(step - 6'd1);
+      initialize = (step == 7'd0);
+      emit_load = (step == 7'd0);
+      write_request = (step != 7'd0);
+      word = 3'(step - 7'd1);
     end else if (running) begin
       case (step)
-        6'd0: begin
+        // history reads
+        7'd0: begin
           read_request = 1'b1;
           word = 3'd2;
         end
-        6'd1: begin
+        7'd1: begin
           read_request = 1'b1;
           word = 3'd3;
         end
-        6'd2: begin
+        7'd2: begin
           read_request = 1'b1;
           word = 3'd4;
         end
-        6'd3: begin
+        7'd3: begin
           read_request = 1'b1;
           word = 3'd5;
         end
-        6'd4: begin
+        7'd4: begin
           read_request = 1'b1;
           word = 3'd0;
         end
-        6'd5: begin
+        7'd5: begin
           read_request = 1'b1;
           word = 3'd1;
         end
-        6'd8: op_issue = OP_PI1_RE;
-        6'd9: op_issue = OP_PI1_IM;
-        6'd10: op_issue = OP_PI2_RE;
-        6'd11: op_issue = OP_PI2_IM;
-        6'd12: op_issue = OP_E_RE;
-        6'd13: op_issue = OP_E_IM;
-        6'd16: op_issue = OP_ALPHA;
-        6'd17: shift_inputs = 1'b1;
-        6'd18: begin
+
+        // pi1, pi2
+        7'd6: issue = product(X_P11, Y_U1_RE, ADD, FIRST, A_NONE, T_NONE);
+        7'd7: issue = product(X_P12_RE, Y_U2_RE, ADD, NEXT, A_NONE, T_NONE);
+        7'd8: issue = product(X_P12_IM, Y_U2_IM, SUB, NEXT, A_NONE, T_PI1_RE);
+        7'd9: issue = product(X_P11, Y_U1_IM, ADD, FIRST, A_NONE, T_NONE);
+        7'd10: issue = product(X_P12_RE, Y_U2_IM, ADD, NEXT, A_NONE, T_NONE);
+        7'd11: issue = product(X_P12_IM, Y_U2_RE, ADD, NEXT, A_NONE, T_PI1_IM);
+        7'd12: issue = product(X_P22, Y_U2_RE, ADD, FIRST, A_NONE, T_NONE);
+        7'd13: issue = product(X_P12_RE, Y_U1_RE, ADD, NEXT, A_NONE, T_NONE);
+        7'd14: issue = product(X_P12_IM, Y_U1_IM, ADD, NEXT, A_NONE, T_PI2_RE);
+        7'd15: issue = product(X_P22, Y_U2_IM, ADD, FIRST, A_NONE, T_NONE);
+        7'd16: issue = product(X_P12_RE, Y_U1_IM, ADD, NEXT, A_NONE, T_NONE);
+        7'd17: issue = product(X_P12_IM, Y_U1_RE, SUB, NEXT, A_NONE, T_PI2_IM);
+
+        // alpha
+        7'd20: issue = product(X_PI1_RE, Y_U1_RE, ADD, FIRST, A_LAMBDA, T_NONE);
+        7'd21: issue = product(X_PI1_IM, Y_U1_IM, ADD, NEXT, A_NONE, T_NONE);
+        7'd22: issue = product(X_PI2_RE, Y_U2_RE, ADD, NEXT, A_NONE, T_NONE);
+        7'd23: issue = product(X_PI2_IM, Y_U2_IM, ADD, NEXT, A_NONE, T_ALPHA);
+
+        // e, while the divider runs
+        7'd24: issue = product(X_W1_RE, Y_U1_RE, SUB, FIRST, A_D_RE, T_NONE);
+        7'd25: issue = product(X_W1_IM, Y_U1_IM, SUB, NEXT, A_NONE, T_NONE);
+        7'd26: issue = product(X_W2_RE, Y_U2_RE, SUB, NEXT, A_NONE, T_NONE);
+        7'd27: issue = product(X_W2_IM, Y_U2_IM, SUB, NEXT, A_NONE, T_E_RE);
+        7'd28: issue = product(X_W1_RE, Y_U1_IM, SUB, FIRST, A_D_IM, T_NONE);
+        7'd29: issue = product(X_W1_IM, Y_U1_RE, ADD, NEXT, A_NONE, T_NONE);
+        7'd30: begin
+          issue = product(X_W2_RE, Y_U2_IM, SUB, NEXT, A_NONE, T_NONE);
+          divider_start = 1'b1;
+        end
+        7'd31: issue = product(X_W2_IM, Y_U2_RE, ADD, NEXT, A_NONE, T_E_IM);
+
+        // new inputs, once e has read the old ones
+        7'd33: shift_inputs = 1'b1;
+        7'd34: begin
           write_request = 1'b1;
           word = 3'd4;
         end
-        6'd19: begin
+        7'd35: begin
           write_request = 1'b1;
           word = 3'd5;
         end
-        6'd21: divider_start = 1'b1;
-        6'd34: op_issue = OP_K1;
-        6'd35: op_issue = OP_K2;
-        6'd39: op_issue = OP_W1;
-        6'd40: op_issue = OP_W2;
-        6'd41: op_issue = OP_T_DIAGONAL;
-        6'd42: op_issue = OP_T12;
-        6'd44: begin
+
+        // k1, k2
+        7'd42: issue = product(X_PI1_RE, Y_R, ADD, FIRST, A_NONE, T_K1_RE);
+        7'd43: issue = product(X_PI1_IM, Y_R, ADD, FIRST, A_NONE, T_K1_IM);
+        7'd44: issue = product(X_PI2_RE, Y_R, ADD, FIRST, A_NONE, T_K2_RE);
+        7'd45: issue = product(X_PI2_IM, Y_R, ADD, FIRST, A_NONE, T_K2_IM);
+
+        // w1, w2
+        7'd48: issue = product(X_K1_RE, Y_E_RE, ADD, FIRST, A_W1_RE, T_NONE);
+        7'd49: issue = product(X_K1_IM, Y_E_IM, ADD, NEXT, A_NONE, T_W1_RE);
+        7'd50: issue = product(X_K1_IM, Y_E_RE, ADD, FIRST, A_W1_IM, T_NONE);
+        7'd51: issue = product(X_K1_RE, Y_E_IM, SUB, NEXT, A_NONE, T_W1_IM);
+        7'd52: issue = product(X_K2_RE, Y_E_RE, ADD, FIRST, A_W2_RE, T_NONE);
+        7'd53: issue = product(X_K2_IM, Y_E_IM, ADD, NEXT, A_NONE, T_W2_RE);
+        7'd54: issue = product(X_K2_IM, Y_E_RE, ADD, FIRST, A_W2_IM, T_NONE);
+        7'd55: issue = product(X_K2_RE, Y_E_IM, SUB, NEXT, A_NONE, T_W2_IM);
+
+        // T, kept in the P registers
+        7'd56: issue = product(X_K1_RE, Y_PI1_RE, SUB, FIRST, A_P11, T_NONE);
+        7'd57: issue = product(X_K1_IM, Y_PI1_IM, SUB, NEXT, A_NONE, T_P11);
+        7'd58: begin
+          issue = product(X_K2_RE, Y_PI2_RE, SUB, FIRST, A_P22, T_NONE);
           write_request = 1'b1;
           word = 3'd0;
         end
-        6'd45: begin
-          op_issue = OP_PRED_RE;
+        7'd59: issue = product(X_K2_IM, Y_PI2_IM, SUB, NEXT, A_NONE, T_P22);
+        7'd60: issue = product(X_K1_RE, Y_PI2_RE, SUB, FIRST, A_P12_RE, T_NONE);
+        7'd61: issue = product(X_K1_IM, Y_PI2_IM, SUB, NEXT, A_NONE, T_P12_RE);
+        7'd62: begin
+          issue = product(X_K1_IM, Y_PI2_RE, SUB, FIRST, A_P12_IM, T_NONE);
           write_request = 1'b1;
           word = 3'd1;
         end
-        6'd46: op_issue = OP_PRED_IM;
-        6'd47: op_issue = OP_P_DIAGONAL;
-        6'd48: op_issue = OP_P12;
-        6'd51: emit_load = 1'b1;
-        6'd52: begin
+        7'd63: issue = product(X_K1_RE, Y_PI2_IM, ADD, NEXT, A_NONE, T_P12_IM);
+
+        // prediction from the new w and u
+        7'd64: issue = product(X_W1_RE, Y_U1_RE, ADD, FIRST, A_NONE, T_NONE);
+        7'd65: issue = product(X_W1_IM, Y_U1_IM, ADD, NEXT, A_NONE, T_NONE);
+        7'd66: issue = product(X_W2_RE, Y_U2_RE, ADD, NEXT, A_NONE, T_NONE);
+        7'd67: issue = product(X_W2_IM, Y_U2_IM, ADD, NEXT, A_NONE, T_PRED_RE);
+        7'd68: issue = product(X_W1_RE, Y_U1_IM, ADD, FIRST, A_NONE, T_NONE);
+        7'd69: issue = product(X_W1_IM, Y_U1_RE, SUB, NEXT, A_NONE, T_NONE);
+        7'd70: issue = product(X_W2_RE, Y_U2_IM, ADD, NEXT, A_NONE, T_NONE);
+        7'd71: issue = product(X_W2_IM, Y_U2_RE, SUB, NEXT, A_NONE, T_PRED_IM);
+
+        // P = T * g
+        7'd72: issue = product(X_P11, Y_G, ADD, FIRST, A_NONE, T_P11);
+        7'd73: issue = product(X_P22, Y_G, ADD, FIRST, A_NONE, T_P22);
+        7'd74: issue = product(X_P12_RE, Y_G, ADD, FIRST, A_NONE, T_P12_RE);
+        7'd75: issue = product(X_P12_IM, Y_G, ADD, FIRST, A_NONE, T_P12_IM);
+
+        // load and the last writes
+        7'd78: emit_load = 1'b1;
+        7'd80: begin
           write_request = 1'b1;
           word = 3'd2;
         end
-        6'd53: begin
+        7'd82: begin
           write_request = 1'b1;
           word = 3'd3;
         end
@@ -313,280 +441,166 @@ module rls_engine
 
   assign r = quotient;
 
+  // Issue register
+  // The decoded step is registered ahead of the operand select, which has
+  // sixteen inputs and would not share a cycle with the step decode.
+  logic [3:0] issue_x;
+  logic [3:0] issue_y;
+  logic       issue_negate;
+  logic       issue_first;
+  logic [3:0] issue_addend;
+
+  always_ff @(posedge gated_clk) begin
+    {issue_x, issue_y, issue_negate, issue_first, issue_addend} <= issue[ISSUE_BITS-1:5];
+  end
+
   // Operand select
-  logic signed [23:0] select_x [4];
-  logic signed [23:0] select_y [4];
-  logic signed [23:0] select_const_a;
-  logic signed [23:0] select_const_b;
+  logic signed [23:0] select_x;
+  logic signed [23:0] select_y;
 
   always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
-      select_x[lane] = '0;
-      select_y[lane] = '0;
-    end
-    select_const_a = '0;
-    select_const_b = '0;
+    case (issue_x)
+      X_P11: select_x = p11;
+      X_P22: select_x = p22;
+      X_P12_RE: select_x = p12_re;
+      X_P12_IM: select_x = p12_im;
+      X_PI1_RE: select_x = pi1_re;
+      X_PI1_IM: select_x = pi1_im;
+      X_PI2_RE: select_x = pi2_re;
+      X_PI2_IM: select_x = pi2_im;
+      X_W1_RE: select_x = w1_re;
+      X_W1_IM: select_x = w1_im;
+      X_W2_RE: select_x = w2_re;
+      X_W2_IM: select_x = w2_im;
+      X_K1_RE: select_x = k1_re;
+      X_K1_IM: select_x = k1_im;
+      X_K2_RE: select_x = k2_re;
+      default: select_x = k2_im;
+    endcase
 
-    case (op_issue)
-      OP_PI1_RE: begin
-        select_x[0] = p11;
-        select_y[0] = u1_re;
-        select_x[1] = p12_re;
-        select_y[1] = u2_re;
-        select_x[2] = p12_im;
-        select_y[2] = u2_im;
-      end
-      OP_PI1_IM: begin
-        select_x[0] = p11;
-        select_y[0] = u1_im;
-        select_x[1] = p12_re;
-        select_y[1] = u2_im;
-        select_x[2] = p12_im;
-        select_y[2] = u2_re;
-      end
-      OP_PI2_RE: begin
-        select_x[0] = p22;
-        select_y[0] = u2_re;
-        select_x[1] = p12_re;
-        select_y[1] = u1_re;
-        select_x[2] = p12_im;
-        select_y[2] = u1_im;
-      end
-      OP_PI2_IM: begin
-        select_x[0] = p22;
-        select_y[0] = u2_im;
-        select_x[1] = p12_re;
-        select_y[1] = u1_im;
-        select_x[2] = p12_im;
-        select_y[2] = u1_re;
-      end
-      OP_E_RE, OP_PRED_RE: begin
-        select_x[0] = w1_re;
-        select_y[0] = u1_re;
-        select_x[1] = w1_im;
-        select_y[1] = u1_im;
-        select_x[2] = w2_re;
-        select_y[2] = u2_re;
-        select_x[3] = w2_im;
-        select_y[3] = u2_im;
-        select_const_a = (op_issue == OP_E_RE) ? d_re : '0;
-      end
-      OP_E_IM, OP_PRED_IM: begin
-        select_x[0] = w1_re;
-        select_y[0] = u1_im;
-        select_x[1] = w1_im;
-        select_y[1] = u1_re;
-        select_x[2] = w2_re;
-        select_y[2] = u2_im;
-        select_x[3] = w2_im;
-        select_y[3] = u2_re;
-        select_const_a = (op_issue == OP_E_IM) ? d_im : '0;
-      end
-      OP_ALPHA: begin
-        select_x[0] = pi1_re;
-        select_y[0] = u1_re;
-        select_x[1] = pi1_im;
-        select_y[1] = u1_im;
-        select_x[2] = pi2_re;
-        select_y[2] = u2_re;
-        select_x[3] = pi2_im;
-        select_y[3] = u2_im;
-        select_const_a = lambda;
-      end
-      OP_K1: begin
-        select_x[0] = pi1_re;
-        select_y[0] = r;
-        select_x[2] = pi1_im;
-        select_y[2] = r;
-      end
-      OP_K2: begin
-        select_x[0] = pi2_re;
-        select_y[0] = r;
-        select_x[2] = pi2_im;
-        select_y[2] = r;
-      end
-      OP_W1: begin
-        select_x[0] = k1_re;
-        select_y[0] = e_re;
-        select_x[1] = k1_im;
-        select_y[1] = e_im;
-        select_x[2] = k1_im;
-        select_y[2] = e_re;
-        select_x[3] = k1_re;
-        select_y[3] = e_im;
-        select_const_a = w1_re;
-        select_const_b = w1_im;
-      end
-      OP_W2: begin
-        select_x[0] = k2_re;
-        select_y[0] = e_re;
-        select_x[1] = k2_im;
-        select_y[1] = e_im;
-        select_x[2] = k2_im;
-        select_y[2] = e_re;
-        select_x[3] = k2_re;
-        select_y[3] = e_im;
-        select_const_a = w2_re;
-        select_const_b = w2_im;
-      end
-      OP_T_DIAGONAL: begin
-        select_x[0] = k1_re;
-        select_y[0] = pi1_re;
-        select_x[1] = k1_im;
-        select_y[1] = pi1_im;
-        select_x[2] = k2_re;
-        select_y[2] = pi2_re;
-        select_x[3] = k2_im;
-        select_y[3] = pi2_im;
-        select_const_a = p11;
-        select_const_b = p22;
-      end
-      OP_T12: begin
-        select_x[0] = k1_re;
-        select_y[0] = pi2_re;
-        select_x[1] = k1_im;
-        select_y[1] = pi2_im;
-        select_x[2] = k1_im;
-        select_y[2] = pi2_re;
-        select_x[3] = k1_re;
-        select_y[3] = pi2_im;
-        select_const_a = p12_re;
-        select_const_b = p12_im;
-      end
-      OP_P_DIAGONAL: begin
-        select_x[0] = p11;
-        select_y[0] = g;
-        select_x[2] = p22;
-        select_y[2] = g;
-      end
-      OP_P12: begin
-        select_x[0] = p12_re;
-        select_y[0] = g;
-        select_x[2] = p12_im;
-        select_y[2] = g;
-      end
-      default: begin
-      end
+    case (issue_y)
+      Y_U1_RE: select_y = u1_re;
+      Y_U1_IM: select_y = u1_im;
+      Y_U2_RE: select_y = u2_re;
+      Y_U2_IM: select_y = u2_im;
+      Y_R: select_y = r;
+      Y_E_RE: select_y = e_re;
+      Y_E_IM: select_y = e_im;
+      Y_PI1_RE: select_y = pi1_re;
+      Y_PI1_IM: select_y = pi1_im;
+      Y_PI2_RE: select_y = pi2_re;
+      Y_PI2_IM: select_y = pi2_im;
+      Y_G: select_y = g;
+      default: select_y = '0;
     endcase
   end
 
-  // Operation pipeline
-  operation_t op_multiply;
-  operation_t op_combine;
-  operation_t op_accumulate;
-  operation_t op_round;
+  // Control pipeline
+  // The target travels with its product on the ungated clock under reset, so no
+  // result register loads after a reset. The other fields follow on the gated
+  // clock.
+  logic [4:0] target_pipe [6];
+  logic       negate_pipe [3];
+  logic       first_pipe [3];
+  logic [3:0] addend_pipe [2];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      op_multiply <= OP_NONE;
-      op_combine <= OP_NONE;
-      op_accumulate <= OP_NONE;
-      op_round <= OP_NONE;
+      for (int stage = 0; stage < 6; stage++) begin
+        target_pipe[stage] <= T_NONE;
+      end
     end else begin
-      op_multiply <= op_issue;
-      op_combine <= op_multiply;
-      op_accumulate <= op_combine;
-      op_round <= op_accumulate;
+      target_pipe[0] <= issue[4:0];
+      for (int stage = 1; stage < 6; stage++) begin
+        target_pipe[stage] <= target_pipe[stage - 1];
+      end
     end
   end
 
+  always_ff @(posedge gated_clk) begin
+    negate_pipe[0] <= issue_negate;
+    first_pipe[0] <= issue_first;
+    addend_pipe[0] <= issue_addend;
+    for (int stage = 1; stage < 3; stage++) begin
+      negate_pipe[stage] <= negate_pipe[stage - 1];
+      first_pipe[stage] <= first_pipe[stage - 1];
+    end
+    addend_pipe[1] <= addend_pipe[0];
+  end
+
   // Operand registers
-  logic signed [23:0] operand_x [4];
-  logic signed [23:0] operand_y [4];
-  logic signed [23:0] operand_const_a;
-  logic signed [23:0] operand_const_b;
+  logic signed [23:0] operand_x;
+  logic signed [23:0] operand_y;
 
   always_ff @(posedge gated_clk) begin
-    for (int lane = 0; lane < 4; lane++) begin
-      operand_x[lane] <= select_x[lane];
-      operand_y[lane] <= select_y[lane];
-    end
-    operand_const_a <= select_const_a;
-    operand_const_b <= select_const_b;
+    operand_x <= select_x;
+    operand_y <= select_y;
   end
 
   // Partial products
   // A whole 24x24 product does not fit one cycle at the slow corner, so the
   // y operand is split at bit 12 and the two halves are added in the next stage.
-  logic signed [35:0] partial_low [4];
-  logic signed [35:0] partial_high [4];
-  logic signed [23:0] partial_const_a;
-  logic signed [23:0] partial_const_b;
+  logic signed [35:0] partial_low;
+  logic signed [35:0] partial_high;
 
   always_ff @(posedge gated_clk) begin
-    for (int lane = 0; lane < 4; lane++) begin
-      partial_low[lane] <= operand_x[lane] * $signed({1'b0, operand_y[lane][11:0]});
-      partial_high[lane] <= operand_x[lane] * $signed(operand_y[lane][23:12]);
-    end
-    partial_const_a <= operand_const_a;
-    partial_const_b <= operand_const_b;
+    partial_low <= operand_x * $signed({1'b0, operand_y[11:0]});
+    partial_high <= operand_x * $signed(operand_y[23:12]);
   end
 
-  // Combine halves
-  logic signed [47:0] product [4];
-  logic signed [23:0] product_const_a;
-  logic signed [23:0] product_const_b;
-
-  always_ff @(posedge gated_clk) begin
-    for (int lane = 0; lane < 4; lane++) begin
-      product[lane] <= (48'(partial_high[lane]) <<< 12) + 48'(partial_low[lane]);
-    end
-    product_const_a <= partial_const_a;
-    product_const_b <= partial_const_b;
-  end
-
-  // Accumulate
-  // A quad operation adds all four lanes into the first sum. Every sum carries
-  // 2^18 - 1, so the rounding stage needs no sign-dependent add.
-  logic [3:0]         negate;
-  logic               pair_accumulate;
-  logic signed [49:0] term [4];
-  logic signed [49:0] upper_term [2];
-  logic [2:0]         carry_a;
-  logic [2:0]         carry_b;
-  logic signed [49:0] sum_a;
-  logic signed [49:0] sum_b;
+  // Combine halves, and the addend of the result that starts here
+  // The addend is read three steps after its first product issues. Every
+  // addend is an input or an old state value that no result of the same slot
+  // has overwritten by then.
+  logic signed [47:0] product_full;
+  logic signed [23:0] addend;
+  logic signed [23:0] select_addend;
 
   always_comb begin
-    case (op_accumulate)
-      OP_PI1_RE: negate = 4'b0100;
-      OP_PI2_IM: negate = 4'b0100;
-      OP_E_RE: negate = 4'b1111;
-      OP_E_IM: negate = 4'b0101;
-      OP_PRED_IM: negate = 4'b1010;
-      OP_W1: negate = 4'b1000;
-      OP_W2: negate = 4'b1000;
-      OP_T_DIAGONAL: negate = 4'b1111;
-      OP_T12: negate = 4'b0111;
-      default: negate = 4'b0000;
+    case (addend_pipe[1])
+      A_LAMBDA: select_addend = lambda;
+      A_D_RE: select_addend = d_re;
+      A_D_IM: select_addend = d_im;
+      A_W1_RE: select_addend = w1_re;
+      A_W1_IM: select_addend = w1_im;
+      A_W2_RE: select_addend = w2_re;
+      A_W2_IM: select_addend = w2_im;
+      A_P11: select_addend = p11;
+      A_P22: select_addend = p22;
+      A_P12_RE: select_addend = p12_re;
+      A_P12_IM: select_addend = p12_im;
+      default: select_addend = '0;
     endcase
   end
 
-  assign pair_accumulate = is_pair(op_accumulate);
-
-  always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
-      term[lane] = negate[lane] ? ~50'(product[lane]) : 50'(product[lane]);
-    end
-    upper_term[0] = pair_accumulate ? 50'sd0 : term[2];
-    upper_term[1] = pair_accumulate ? 50'sd0 : term[3];
+  always_ff @(posedge gated_clk) begin
+    product_full <= (48'(partial_high) <<< 12) + 48'(partial_low);
+    addend <= select_addend;
   end
 
-  // The ones that complete the negated terms
-  assign carry_a = 3'(negate[0]) + 3'(negate[1]) + (pair_accumulate ? 3'd0 : 3'(negate[2]) + 3'(negate[3]));
-  assign carry_b = 3'(negate[2]) + 3'(negate[3]);
+  // Accumulate
+  // The first product of a result starts from its addend at 2^19 and
+  // 2^18 - 1, so the rounding stage needs no sign-dependent add. A subtracted
+  // product enters as its complement with a carry in.
+  logic signed [49:0] term;
+  logic signed [49:0] base;
+  logic signed [49:0] sum;
+
+  assign term = negate_pipe[2] ? ~50'(product_full) : 50'(product_full);
+  assign base = first_pipe[2] ? {{7{addend[23]}}, addend, 1'b0, ROUND_BIAS} : sum;
 
   always_ff @(posedge gated_clk) begin
-    sum_a <= term[0] + term[1] + upper_term[0] + upper_term[1] + (50'(product_const_a) <<< 19) + ROUND_BIAS + 50'(carry_a);
-    sum_b <= term[2] + term[3] + (50'(product_const_b) <<< 19) + ROUND_BIAS + 50'(carry_b);
+    sum <= base + term + 50'(negate_pipe[2]);
   end
 
   // Round and saturate
-  logic signed [23:0] result_a;
-  logic signed [23:0] result_b;
+  // Every result is registered once here, and the result registers load from
+  // this one register.
+  logic signed [23:0] result;
 
-  assign result_a = round_q19(sum_a);
-  assign result_b = round_q19(sum_b);
+  always_ff @(posedge gated_clk) begin
+    result <= round_q19(sum);
+  end
 
   // Register writes
   logic [2:0] read_word [4];
@@ -607,8 +621,11 @@ module rls_engine
     end
   end
 
-  logic capture;
+  logic       capture;
+  logic [4:0] target;
+
   assign capture = read_valid[3];
+  assign target = target_pipe[5];
 
   always_ff @(posedge gated_clk) begin
     if (capture && read_word[3] == 3'd0) begin
@@ -617,9 +634,9 @@ module rls_engine
     end else if (initialize) begin
       w1_re <= ONE;
       w1_im <= '0;
-    end else if (op_round == OP_W1) begin
-      w1_re <= result_a;
-      w1_im <= result_b;
+    end else begin
+      if (target == T_W1_RE) w1_re <= result;
+      if (target == T_W1_IM) w1_im <= result;
     end
 
     if (capture && read_word[3] == 3'd1) begin
@@ -628,9 +645,9 @@ module rls_engine
     end else if (initialize) begin
       w2_re <= '0;
       w2_im <= '0;
-    end else if (op_round == OP_W2) begin
-      w2_re <= result_a;
-      w2_im <= result_b;
+    end else begin
+      if (target == T_W2_RE) w2_re <= result;
+      if (target == T_W2_IM) w2_im <= result;
     end
 
     // The T matrix is kept in the P registers until it is scaled by g.
@@ -640,9 +657,9 @@ module rls_engine
     end else if (initialize) begin
       p11 <= ONE;
       p22 <= ONE;
-    end else if (op_round == OP_T_DIAGONAL || op_round == OP_P_DIAGONAL) begin
-      p11 <= result_a;
-      p22 <= result_b;
+    end else begin
+      if (target == T_P11) p11 <= result;
+      if (target == T_P22) p22 <= result;
     end
 
     if (capture && read_word[3] == 3'd3) begin
@@ -651,9 +668,9 @@ module rls_engine
     end else if (initialize) begin
       p12_re <= '0;
       p12_im <= '0;
-    end else if (op_round == OP_T12 || op_round == OP_P12) begin
-      p12_re <= result_a;
-      p12_im <= result_b;
+    end else begin
+      if (target == T_P12_RE) p12_re <= result;
+      if (target == T_P12_IM) p12_im <= result;
     end
 
     if (capture && read_word[3] == 3'd4) begin
@@ -675,24 +692,20 @@ module rls_engine
       u2_im <= u1_im;
     end
 
-    case (op_round)
-      OP_PI1_RE: pi1_re <= result_a;
-      OP_PI1_IM: pi1_im <= result_a;
-      OP_PI2_RE: pi2_re <= result_a;
-      OP_PI2_IM: pi2_im <= result_a;
-      OP_E_RE: e_re <= result_a;
-      OP_E_IM: e_im <= result_a;
-      OP_ALPHA: alpha <= result_a;
-      OP_PRED_RE: pred_re <= result_a;
-      OP_PRED_IM: pred_im <= result_a;
-      OP_K1: begin
-        k1_re <= result_a;
-        k1_im <= result_b;
-      end
-      OP_K2: begin
-        k2_re <= result_a;
-        k2_im <= result_b;
-      end
+    case (target)
+      T_PI1_RE: pi1_re <= result;
+      T_PI1_IM: pi1_im <= result;
+      T_PI2_RE: pi2_re <= result;
+      T_PI2_IM: pi2_im <= result;
+      T_ALPHA: alpha <= result;
+      T_E_RE: e_re <= result;
+      T_E_IM: e_im <= result;
+      T_K1_RE: k1_re <= result;
+      T_K1_IM: k1_im <= result;
+      T_K2_RE: k2_re <= result;
+      T_K2_IM: k2_im <= result;
+      T_PRED_RE: pred_re <= result;
+      T_PRED_IM: pred_im <= result;
       default: begin
       end
     endcase
@@ -784,13 +797,6 @@ module rls_engine
   end
 
   // Helpers
-  function automatic logic is_pair(input operation_t op);
-    case (op)
-      OP_K1, OP_K2, OP_W1, OP_W2, OP_T_DIAGONAL, OP_T12, OP_P_DIAGONAL, OP_P12: is_pair = 1'b1;
-      default: is_pair = 1'b0;
-    endcase
-  endfunction
-
   // The sum already holds 2^18 - 1, so ties toward positive values need the
   // one extra count that a low field of all ones stands for.
   function automatic logic signed [23:0] round_q19(input logic signed [49:0] biased);
