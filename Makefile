@@ -136,8 +136,16 @@ function:
 early: ci-flow
 	signoff run signoff/hamal_cht.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff/early -j 8
 
+# RLS engine alone against the model, and the same bench on a copy with one schedule error
+.PHONY: rls-bench rls-bench-plant
+rls-bench:
+	tests/rls_bench/run.sh
+
+rls-bench-plant:
+	tests/rls_bench/plant.sh
+
 # Landing check
-ci: model-check function early
+ci: model-check function rls-bench early
 
 # Four-state reset check on Icarus
 reset-xprop:

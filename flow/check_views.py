@@ -19,6 +19,8 @@ SUPPLY_LAYER = "TopMetal1"
 CHIP_LAYER = "TopMetal2"
 # The report prints latencies to 1 ps.
 LATENCY_TOLERANCE_NS = 0.001
+# Antenna areas are written to four decimals.
+AREA_TOLERANCE = 0.00005
 # In the functional mode the APB registers run on pclk, and a scan chain may start or end on one of
 # them, so the functional model can time a scan port on either clock.
 EITHER_CLOCK = ["scan_in*", "scan_out*"]
@@ -74,7 +76,8 @@ def read_lef(path):
                 elif word == "ORIGIN":
                     macro["origin"] = tuple(float(value) for value in statement())
                 elif word == "PIN":
-                    pin = {"name": take(), "direction": None, "use": "SIGNAL", "shapes": []}
+                    pin = {"name": take(), "direction": None, "use": "SIGNAL", "shapes": [], "antenna": []}
+                    model = "OXIDE1"
                     while (word := take()) != "END":
                         if word == "DIRECTION":
                             pin["direction"] = statement()[0]
@@ -82,6 +85,10 @@ def read_lef(path):
                             pin["use"] = statement()[0]
                         elif word == "PORT":
                             pin["shapes"] += read_shapes(take, statement)
+                        elif word == "ANTENNAMODEL":
+                            model = statement()[0]
+                        elif word.startswith("ANTENNA"):
+                            pin["antenna"].append(read_antenna(path, pin["name"], word, statement(), model))
                         else:
                             statement()
                     if take() != pin["name"]:
@@ -101,6 +108,14 @@ def read_lef(path):
     if macro["size"] is None:
         raise Unreadable(f"{path} gives hamal_cht no SIZE")
     return macro
+
+
+def read_antenna(path, pin, kind, words, model):
+    if not re.fullmatch(r"\d+(\.\d+)?", words[0] if words else "") or words[1:2] not in ([], ["LAYER"]) \
+            or len(words) != (3 if words[1:] else 1):
+        raise Unreadable(f"{path}: pin {pin} has {kind} {' '.join(words)}")
+    return {"kind": kind, "model": model if kind == "ANTENNAGATEAREA" else None, "area": float(words[0]),
+            "layer": words[2] if words[1:] else None}
 
 
 def read_shapes(take, statement):
@@ -298,6 +313,64 @@ def read_database(path):
     return database
 
 
+# The antenna models of odb's masters are only reachable from Python, so this query runs in
+# openroad -python.
+ANTENNA_QUERY = """
+import odb
+database = odb.dbDatabase.create()
+odb.read_db(database, %r)
+for bterm in database.getChip().getBlock().getBTerms():
+    if bterm.getSigType() in ("POWER", "GROUND"):
+        continue
+    net = bterm.getNet()
+    print("port", bterm.getName(), len(net.getBTerms()) if net else 0)
+    for iterm in net.getITerms() if net else []:
+        mterm = iterm.getMTerm()
+        gates = mterm.getDefaultAntennaModel().getGateArea() if mterm.hasDefaultAntennaModel() else []
+        areas = [f"gate:{area!r}" for area, layer in gates] + [f"diffusion:{area!r}" for area, layer in mterm.getDiffArea()]
+        print("load", bterm.getName(), mterm.getMaster().getName(), mterm.getName(), *areas)
+print("done")
+"""
+
+
+def read_antenna_areas(path):
+    """{port: {"gate": um2, "diffusion": um2, "cells": count, "problems": [...]}} from the cells on each port net."""
+    if not path.is_file():
+        raise Unreadable(f"there is no {path}")
+    with tempfile.NamedTemporaryFile("w", suffix=".py") as script:
+        script.write(ANTENNA_QUERY % str(path))
+        script.flush()
+        try:
+            done = subprocess.run(["openroad", "-python", "-exit", "-no_splash", script.name],
+                                  capture_output=True, text=True, timeout=900)
+        except (OSError, subprocess.TimeoutExpired) as error:
+            raise Unreadable(f"openroad could not read the antenna areas of {path}: {error}")
+    lines = [line.split() for line in done.stdout.splitlines()]
+    if done.returncode or ["done"] not in lines:
+        raise Unreadable(f"openroad could not read the antenna areas of {path}: {(done.stderr or done.stdout)[-300:]}")
+    ports = {}
+    for words in lines:
+        if words[:1] == ["port"]:
+            ports[words[1]] = {"gate": 0.0, "diffusion": 0.0, "cells": 0,
+                               "problems": ["shares its net with another port"] if int(words[2]) > 1 else []}
+        elif words[:1] == ["load"]:
+            port = ports[words[1]]
+            pin = f"{words[2]}/{words[3]}"
+            port["cells"] += 1
+            areas = {}
+            for kind, area in (word.split(":") for word in words[4:]):
+                areas.setdefault(kind, set()).add(float(area))
+            if not areas:
+                port["problems"].append(f"reaches {pin}, which has no antenna area")
+            for kind, values in areas.items():
+                if len(values) > 1:
+                    port["problems"].append(f"reaches {pin}, whose {kind} area differs by layer")
+                port[kind] += max(values)
+    if not ports:
+        raise Unreadable(f"{path} gives no signal ports")
+    return ports
+
+
 # Plan
 
 def read_pin_plan(path):
@@ -375,6 +448,7 @@ def main():
         interface = read_interface(ROOT / "doc/interface.rst")
         constants = read_constants(ROOT / "constraints/views.sdc")
         database = read_database(arguments.odb)
+        antenna = read_antenna_areas(arguments.odb)
     except (OSError, Unreadable, ValueError, IndexError) as error:
         print(f"FAIL read: {error}")
         print("VIEWS FAIL")
@@ -440,6 +514,37 @@ def main():
     port_layers = {layer for port in database["ports"].values() for layer in port["layers"]}
     result(f"{CHIP_LAYER} free", CHIP_LAYER not in lef_layers | port_layers and database["drawn"] == 0,
            f"LEF layers {listed(lef_layers, 10)}; {database['drawn']} {CHIP_LAYER} shapes in the database's supply wiring")
+
+    # Antenna areas against the cells on each port net
+    wrong, gated, diffused, bare = [], 0, 0, 0
+    for pin in signal_pins:
+        name = pin["name"]
+        areas = antenna.get(name)
+        if areas is None:
+            wrong.append(f"{name} is not a signal port of the database")
+            continue
+        wrong += [f"{name} {problem}" for problem in areas["problems"]]
+        gated += areas["gate"] > 0
+        diffused += areas["diffusion"] > 0
+        bare += areas["cells"] == 0
+        layers = {layer for layer, box in pin["shapes"]}
+        for kind, area in (("ANTENNAGATEAREA", areas["gate"]), ("ANTENNADIFFAREA", areas["diffusion"])):
+            written = [statement for statement in pin["antenna"] if statement["kind"] == kind]
+            if not written:
+                if area > 0:
+                    wrong.append(f"{name} has no {kind}, database {area:.4f}")
+            elif len(written) > 1:
+                wrong.append(f"{name} has {len(written)} {kind} statements")
+            elif abs(written[0]["area"] - area) > AREA_TOLERANCE + 1e-9:
+                wrong.append(f"{name} {kind} {written[0]['area']}, database {area:.4f}")
+            elif written[0]["model"] not in (None, "OXIDE1") or written[0]["layer"] not in {None} | layers:
+                wrong.append(f"{name} {kind} is for model {written[0]['model']} on {written[0]['layer']}")
+        wrong += [f"{name} has {statement['kind']}, which is not checked" for statement in pin["antenna"]
+                  if statement["kind"] not in ("ANTENNAGATEAREA", "ANTENNADIFFAREA")]
+    result("antenna", not wrong,
+           f"{len(signal_pins)} signal pins against their port nets in the database, {gated} with gate area,"
+           f" {diffused} with diffusion area, {bare} reaching no cell"
+           + (f"; {'; '.join(wrong[:6])}" + (f" and {len(wrong) - 6} more" if len(wrong) > 6 else "") if wrong else ""))
 
     # Pins and directions across the views
     lef_directions = {pin["name"]: pin["direction"].lower() if pin["direction"] else None for pin in signal_pins}

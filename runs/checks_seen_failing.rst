@@ -17,6 +17,9 @@ Check                            Bad input                                      
                                                                                        value (kept as a standing negative test)
 ``flow/divider_loop.tcl``        func constraints with a two-cycle setup exception on  exit 1, all 26 remainder bits "not timed
                                  the remainder registers, on the 1.0 release database  as a single cycle" (kept as a fault entry)
+``flow/check_views.py``          views of signoff5's routed database, with the         exit 1 on antenna, ``clk`` ANTENNAGATEAREA
+                                 abstract's ``clk`` ANTENNAGATEAREA changed from       1.4518 against 1.4508 from the database
+                                 1.4508 to 1.4518
 ================================ ===================================================== ==========================================
 
 The floorplan check on the rotated database was run from the build
@@ -30,3 +33,44 @@ The clock, divider loop, views, scan shift, four-state reset and floorplan
 checks also have ``[[fault]]`` entries in the sign-off configuration, so
 every whole sign-off plants their bad inputs again and expects each check
 to fail.
+
+RLS engine bench
+----------------
+
+``tests/rls_bench/run.sh`` drives ``rls_engine`` alone against the reference
+model, with the history wrapper and the kit's behavioural SRAM behind it. On
+the shared-multiplier engine of commit 2bd283a it passes 334 slots with every
+item hit, and so does the four-multiplier engine of commit 01d0ddb. The
+planted fault comes from ``tests/rls_bench/plant.sh``, which copies ``rtl/``
+to ``build/rls_bench/planted``, moves the k1.re product from step 42 to step
+41 with sed and expects the bench to fail. The product then reads the quotient
+one divider cycle early. In the first slot after reset no quotient exists yet,
+so the load comes out unknown::
+
+  rls_bench: MISMATCH slot 1 (preloaded, m 1) load p_i expected 8000 got xxxx
+  rls_bench: MISMATCH slot 3 (preloaded, m 1) load p_i expected 7fff got 8000
+  rls_bench: FAIL, 1741 mismatches, 0 items not hit, 334 slots
+
+We also made eight other single-line faults by hand in copies under the build
+folder, to see whether the saturation, tie and divider states are needed.
+Every one failed the bench. The negative p16 tie fault was caught only by the
+twelve states that tie there, each off by one LSB.
+
+=========================== ======================================================= ==========================================
+Check                       Bad input                                               Result
+=========================== ======================================================= ==========================================
+``tests/rls_bench/run.sh``  k1.re issued in step 41 (``plant.sh``)                  exit 1, 1741 mismatches
+``tests/rls_bench/run.sh``  ``round_q19`` without the carry of positive ties        exit 1, 130 mismatches
+``tests/rls_bench/run.sh``  ``round_p4`` adding 8 to negative values                exit 1, 12 mismatches
+``tests/rls_bench/run.sh``  ``nr_divider`` clamp without the sign bit               exit 1, 183 mismatches
+``tests/rls_bench/run.sh``  ``round_q19`` without the upper saturation              exit 1, 716 mismatches
+``tests/rls_bench/run.sh``  load emitted in step 77                                 exit 1, 242 mismatches
+``tests/rls_bench/run.sh``  u shifted in step 31                                    exit 1, 2049 mismatches
+``tests/rls_bench/run.sh``  word 3 written in step 81                               exit 1, 560 mismatches
+``tests/rls_bench/run.sh``  T12.im addend taken from P12.re                         exit 1, 505 mismatches
+``tests/rls_bench/run.sh``  new-slot 2z - a not saturated                           exit 1, 25 mismatches
+=========================== ======================================================= ==========================================
+
+The bench resets the engine only at the start, keeps ``test_en`` low and
+changes m only while the engine is idle, as the top does. A reset in the
+middle of a slot and the scan path are therefore not covered by it.
