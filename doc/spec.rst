@@ -557,17 +557,27 @@ selector, RLS and divider, trajectory, egress), so the input pins on the
 west edge meet the ingress and the output pins on the east edge meet the
 egress. APB, scan and BIST pins are on the south edge.
 
-The core follows from the synthesized netlist of the floorplan step
-(place1 in the run records): 1,035,583 um2 of cells without ABC's
-buffers, times 1.12 for the scan flops, plus 74,652 um2 of tie cells (one
-for every tied pin, mostly the scan flops' unused reset pins) and
-843,693 um2 of SRAM, over 0.54 gives 3.85 mm2. At 1.5:1 on the site and
-row grid that is a core of 2402.88 x 1602.72 um and a die of
-2423.04 x 1625.40 um. At RTL freeze (commit aee4480) the same derivation
-gives a core of 2429.76 x 1621.62 um and a die of 2449.92 x 1644.30 um,
-which is the outline handed to the chip. The west stack is 191.34 + 160 + 191.34 + 16.6 +
-191.34 um high, so the compute band below it keeps about 850 um, and the
-column between the stacks is 2402.88 - 2 x 784.48 = 834 um wide.
+The core follows from the synthesized netlist of the floorplan step. At
+the release 2.0 RTL freeze (commit 2bd283a) that netlist has 870,348 um2
+of cells without ABC's buffers. Times 1.12 for the scan flops, plus
+71,567 um2 of tie cells (one for every tied pin, mostly the scan flops'
+unused reset pins) and 843,693 um2 of SRAM, over 0.54 this gives 3.50 mm2.
+At 1.5:1 on the site and row grid that is a core of 2290.56 x 1527.12 um
+(4,772 sites by 404 rows) and a die of 2310.72 x 1549.80 um
+(3,581,154 um2), which is the outline handed to the chip. Release 1.1 had
+a die of 2449.92 x 1644.30 um, derived the same way from its larger RLS
+engine. The west stack is 191.34 + 160 + 191.34 + 16.6 + 191.34 um high,
+so the compute band below it keeps about 776 um, and the column between
+the stacks is 2290.56 - 2 x 784.48 = 721.6 um wide.
+
+The strip between ``u_ring0`` and ``u_ring1`` at the north edge
+(721.6 x 191.3 um) holds no cells. The placer leaves it empty because no
+unit's nets end near it, and it cannot be closed up without giving up the
+1.5:1 outline, since its width is the core width less the two stacks. A
+region that drew the correlator's and the ring controller's registers into
+the column up to the north edge stopped global placement (GPL-0305), as
+fences did in release 1.1, so the strip carries only the power grid and
+routing.
 
 Channels between macros get placement blockages, and the gap between the
 backs of u_cir and u_ring2 (and u_hist and u_ring3) gets a hard blockage.
@@ -608,12 +618,12 @@ engine. Any other module counts with the unit around it, for example the
 Unit                                                       Cells   Flops  Area (um2)
 ========================================================== ======= ====== ==========
 ``axis_ingress``                                             1,046    227     17,807
-``ring_ctrl``                                                2,813    437     42,051
-``corr_array`` with 16 ``corr_lane``                        14,440  1,031    172,036
-``tap_select``                                              11,073    964    135,414
-``rls_engine`` without the divider                          28,730  1,807    342,541
-``nr_divider``                                               2,108    103     22,348
-``traj_gen``                                                16,067  3,144    265,115
+``ring_ctrl``                                                2,835    437     42,183
+``corr_array`` with 16 ``corr_lane``                        14,432  1,031    172,089
+``tap_select``                                              10,872    964    135,512
+``rls_engine`` without the divider                          12,624  1,215    159,315
+``nr_divider``                                               2,110    103     22,524
+``traj_gen``                                                16,077  3,144    264,828
 ``axis_egress``                                              1,237    240     20,080
 ``apb_regs``                                                   490     71      7,160
 ``cfg_sync``                                                   782    195     13,982
@@ -621,26 +631,28 @@ Unit                                                       Cells   Flops  Area (
 ``sram_512x64``, five wrappers                               3,110  1,015     64,946
 ``sram_256x64``                                                618    202     12,919
 clock mux, reset synchronizers and registers at the top         18     12        646
-sum of the units                                            83,715  9,616  1,133,363
-flat netlist of the flow                                    72,560  9,285  1,032,109
+sum of the units                                            67,434  9,024    950,310
+flat netlist of the flow                                    56,480  8,674    869,912
 ========================================================== ======= ====== ==========
 
-The RLS engine and its divider take 37% of the units' cells, the
-trajectory generator 19%, the correlator 17% and the selector 13%.
+The trajectory generator takes 24% of the units' cells, the RLS engine
+and its divider 22%, the correlator 21% and the selector 16%. In release
+1.1 the RLS engine alone had 28,730 cells and 1,807 flops, with four
+multipliers where it now has one.
 
-The units add up to 15% more than the flat netlist, because each unit is
+The units add up to 19% more than the flat netlist, because each unit is
 mapped on its own and a constant or an unread output at its boundary is
 not optimized away. For example, ``A_BM`` is tied high on the ring and
 history macros, so the flat netlist drops the 64 byte-mask flops of each of
 those five wrappers (320 flops), while the units keep them. The table gives
 each unit's share, and the flat count is the size of the block. The flow's
-synthesis report lists 150,868 cells for that netlist, of which 78,300 are
+synthesis report lists 118,591 cells for that netlist, of which 62,103 are
 buffers, 2 are ties and 6 are SRAMs.
 
-The planned size is therefore corrected to 72,600 cells, 2.3 times the
-requirements' estimate of about 31,000. Nothing was cut from the function
-and nothing was added to reach a figure. ``make unit-cells`` runs both
-syntheses and writes the table for each netlist to
+The planned size is therefore 56,500 cells, 1.8 times the requirements'
+estimate of about 31,000 (release 1.1: 72,560). Nothing was cut from the
+function and nothing was added to reach a figure. ``make unit-cells`` runs
+both syntheses and writes the table for each netlist to
 ``build/units/unit_cells.txt``. The figures above are from that run on the
-frozen RTL with the synthesis settings of commit 39d4e78, whose flat
-netlist is the one of the flow.
+release 2.0 frozen RTL (commit 2bd283a), whose flat netlist is the one of
+the flow.

@@ -30,12 +30,12 @@ foreach inst [$block getInsts] {
 # The specification derives it from the freeze netlist: core at 54% with scan, 1.5:1, on the site
 # and row grid, with margins of 21 sites and 3 rows for the pins. It is not derived again, so a
 # change to synthesis cannot move the frozen outline.
-set die_width 2449.92
-set die_height 1644.30
+set die_width 2310.72
+set die_height 1549.80
 set margin_x 10.08
 set margin_y 11.34
-set core_width 2429.76
-set core_height 1621.62
+set core_width 2290.56
+set core_height 1527.12
 
 set ::env(DIE_AREA) [format "0 0 %.2f %.2f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $margin_x $margin_y \

@@ -39,6 +39,9 @@ signoff6     ef13f40   signoff  +0.358     0.000     +0.083    0        0      2
 release1     54bff13   signoff  +0.358     0.000     +0.083    0        0      2,346,823      release_runs.rst (release 1.0)
 kitlib       54bff13   signoff  +0.156     0.000     +0.055    n/a      n/a    n/a            release_runs.rst (timing groups, kit Liberty)
 release2     3fa8b6a   signoff  +0.156     0.000     +0.055    0        0      2,346,823      release_runs.rst (release 1.1)
+synth20      2bd283a   synth    n/a        n/a       n/a       n/a      n/a    869,912        release2_freeze.rst
+place20      2bd283a   place    -0.065     -0.084    n/a       n/a      n/a    1,963,655      release2_freeze.rst
+place20-col  2bd283a   place    n/a        n/a       n/a       n/a      n/a    n/a            release2_freeze.rst (GPL-0305)
 ============ ========= ======== ========== ========= ========= ======== ====== ============== ================================
 
 Area is the logic cell area for synthesis (buffers and ties aside) and
