@@ -48,7 +48,14 @@ File                      Contents                                              
 
 The GDS and the netlist are the flow's final outputs, and the SPEF files
 are the sign-off run's own extraction of each corner. The abstract comes
-from ``write_abstract_lef``. The clock latency report is written by
+from ``write_abstract_lef``, and ``flow/abstract_antenna.tcl`` then gives
+each signal pin the antenna data of what its port net reaches inside the
+block: ``ANTENNAGATEAREA`` as the sum of the gate areas of every cell input
+on that net, and ``ANTENNADIFFAREA`` as the diffusion area of its drivers
+and diodes, both from the kit's cell views. ``make check-views`` recomputes
+them from the routed database. A pin whose net reaches no cell (14 unused
+input bits) carries neither. The metal and vias behind a pin are not
+described (no ``ANTENNAPARTIAL*`` statements). The clock latency report is written by
 ``make check-clock-final`` over every flop and SRAM clock pin, counted from
 the clock pins without the port buffer that the block constraints assume.
 
@@ -341,8 +348,9 @@ The views and the sign-off have these limits as well.
   the netlist with the parasitics and the mode's constraints.
 - The fast model uses SRAM views characterized at -55 C, since the kit has
   none at -40 C.
-- The abstract carries no antenna data for the pins, so a chip-level
-  antenna check cannot see the block's gate area behind them.
+- The abstract gives each pin the gate and diffusion area behind it, but
+  not the block's own metal on the port net, so a chip-level antenna check
+  counts only the chip's wires against that gate area.
 - LVS treats the SRAMs as the kit's black boxes.
 - The DRC covers the kit's main rules. The extra rules (fill, latch-up and
   others) are not run on this block, since they run flat on one thread for
