@@ -185,13 +185,24 @@ dict for {name times} $clk_times {
     break
   }
 }
-set sram_latencies {}
-foreach name [dict keys $sram_pins] {
-  if {![dict exists $clk_times $name]} continue
-  lappend sram_latencies [format "%s %.3f" [lindex [split $name .] 0] [latency [dict get $clk_times $name]]]
-}
-puts "$corner SRAM latency: [join $sram_latencies {, }]"
 puts [format "%s skew: %.3f ns, parasitics from %s" $corner $skew $parasitics]
+
+# Register ends and SRAM clocks
+# An SRAM clock is meant to lead the latest register, which the SRAM read paths gain.
+set register_times [dict filter $clk_times script {name times} { expr {![dict exists $sram_pins $name]} }]
+set register_order [lsort -real -index 1 [lmap {name times} $register_times { list $name [latency $times] }]]
+foreach {label entry} [list earliest [lindex $register_order 0] latest [lindex $register_order end]] {
+  lassign $entry name value
+  puts [format "%s register %s: %.3f ns at %s (early %.3f, late %.3f)" $corner $label $value $name \
+    {*}[dict get $register_times $name]]
+}
+set latest_register [lindex $register_order end 1]
+foreach name [lsort [dict keys $sram_pins]] {
+  if {![dict exists $clk_times $name]} continue
+  set times [dict get $clk_times $name]
+  puts [format "%s SRAM clock %s: %.3f ns (early %.3f, late %.3f), %.3f ns ahead of the latest register" \
+    $corner $name [latency $times] {*}$times [expr {$latest_register - [latency $times]}]]
+}
 
 # Sink groups from the pins
 set clk_times [from_pin $clk_times $clk_edge]

@@ -1,13 +1,12 @@
 # Repair round on the routed block
 
 # The flow's last timing repair works on global-route parasitics. signoff4 found five setup paths
-# at func slow up to 0.28 ns short, each through weak fanout buffers with 1 ns edges, and the
-# u_ring3 SRAM clock 0.03 ns past the skew limit behind a long wire between its two clock buffers.
-# This round runs on the routed block with extracted parasitics. It moves each tap-side SRAM clock
-# buffer to the middle of its wires, slows any SRAM clock that arrives ahead of every register,
-# resizes cells on the failing setup paths, repairs hold, and routes the nets that changed again.
-# In signoff5 it took func slow setup from -0.57 ns to +0.228 ns at sign-off. It runs as the fill
-# step's hook, so the flow's finish step writes the final database, netlist and GDS from its result.
+# at func slow up to 0.28 ns short, each through weak fanout buffers with 1 ns edges. This round
+# runs on the routed block with extracted parasitics. It slows any SRAM clock that arrives ahead of
+# every register, resizes cells on the failing setup paths, repairs hold, and routes the nets that
+# changed again. In signoff5 it took func slow setup from -0.57 ns to +0.228 ns at sign-off. It runs
+# as the fill step's hook, so the flow's finish step writes the final database, netlist and GDS from
+# its result.
 set block [ord::get_db_block]
 set routed $::env(RESULTS_DIR)/5_2_route.odb
 
@@ -27,6 +26,23 @@ report_wns -max
 report_tns -max
 report_wns -min
 
+# SRAM clock arrival and lead over the latest register, late at slow
+proc sram_leads {} {
+  set latest 0.0
+  foreach pin [all_registers -clock clk -clock_pins] {
+    if {![string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+  }
+  set leads {}
+  foreach sram [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
+    set arrival [get_property [get_pins [get_full_name $sram]/A_CLK] arrival_max_rise]
+    dict set leads [lindex [split [get_full_name $sram] .] 0] [list $arrival [expr {$latest - $arrival}]]
+  }
+  return $leads
+}
+set leads_before [sram_leads]
+
 # Cells before the round
 set before {}
 foreach inst [$block getInsts] {
@@ -35,33 +51,6 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-
-# SRAM clock wires
-# The tap-side SRAM clock buffer moves to the middle of its two wires, between the tap's driver and
-# the buffer at the clock pin, when they are over 200 um apart.
-foreach buffer [$block getInsts] {
-  if {![string match clkbuf_sram_u_* [$buffer getName]] || [string match clkbuf_sram_pin_* [$buffer getName]]} {
-    continue
-  }
-  set label [string range [$buffer getName] [string length clkbuf_sram_] end]
-  set pin_buffer [$block findInst clkbuf_sram_pin_$label]
-  set driver ""
-  foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$pin_buffer eq "NULL" || $driver eq ""} {
-    continue
-  }
-  lassign [$driver getLocation] driver_x driver_y
-  lassign [$pin_buffer getLocation] pin_x pin_y
-  if {abs($driver_x - $pin_x) + abs($driver_y - $pin_y) < [ord::microns_to_dbu 200]} {
-    continue
-  }
-  $buffer setLocation [expr {($driver_x + $pin_x) / 2}] [expr {($driver_y + $pin_y) / 2}]
-  utl::report "[$buffer getName] moved to the middle of its clock wires"
-}
 
 # SRAM clocks into the register window
 # post_cts.tcl brings each SRAM clock ahead of the registers for the read paths, on an estimate of
@@ -95,10 +84,39 @@ foreach sram [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
     $label $arrival [[$buffer getMaster] getName] $earliest]
 }
 
+# SRAM clocks held
+# From here the round leaves the clock paths as routed. Up to release 1.1 it moved each tap-side SRAM
+# clock buffer to the middle of its wires, which hands half of the long wire to the register-tree
+# net above the buffer, and the timer here still holds the old wires. In signoff5 that took
+# clknet_3_7_0_clk_regs from 0.06 to 0.24 pF, and u_ring3's clock and the east band registers below
+# it came about 0.1 ns later. The SRAM clock buffers and nets are kept from the repairs, and the
+# clock cells stay put while the new cells are legalized, so that their nets keep their routes.
+set sram_clock_cells [get_cells clkbuf_sram_*]
+set_dont_touch $sram_clock_cells
+set_dont_touch [get_nets -of_objects $sram_clock_cells]
+set clock_cells {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [$inst getPlacementStatus] eq "PLACED"} {
+      dict set clock_cells [$inst getName] $inst
+    }
+  }
+}
+
 # Setup by resizing only, then hold
 repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap" -skip_buffering -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
+dict for {name inst} $clock_cells {
+  $inst setPlacementStatus LOCKED
+}
 detailed_placement
+dict for {name inst} $clock_cells {
+  $inst setPlacementStatus PLACED
+}
 check_placement
 
 # Nets to route again
@@ -139,9 +157,14 @@ check_placement
 global_connect
 orfs_write_db $::env(RESULTS_DIR)/5_3_fillcell.odb
 
-# Slack after the round, on a new extraction of the written database
+# Slack and SRAM clock leads after the round, on a new extraction of the written database
 extract_corners $::env(RESULTS_DIR)/5_3_fillcell.odb
 report_wns -max
 report_tns -max
 report_wns -min
 report_tns -min
+dict for {label after} [sram_leads] {
+  lassign [dict get $leads_before $label] arrival lead
+  utl::report [format "%s clock %.3f ns, %.3f ns ahead of the latest register (%.3f and %.3f before the round)" \
+    $label {*}$after $arrival $lead]
+}
