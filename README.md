@@ -9,53 +9,67 @@ predictor, and sends every body symbol on with a quadratic tap trajectory to
 the equalizer. It holds six single-port SRAMs (four ring banks, the CIR
 memory and the RLS history).
 
-![Routed block](runs/route_sixth.png)
+![Routed block of release 1.1](runs/route_sixth.png)
 
-The block is **signed off** at release 1.1 (tag `v1.1`, commit 3fa8b6a).
-The release run, `make signoff` on a clean checkout of 3fa8b6a on 12
-threads, ended SIGNOFF PASS, and every own check passed: clock insertion
-delay and skew at both corners, the divider loop, the views, scan shift
-through all eight chains, the four-state reset and the floorplan of the
-final database. `signoff run signoff/hamal_cht.toml --release` on that
-build ended SIGNOFF PASS (32 passed). The run rebuilt the committed views exactly
-(doc/release_notes.rst, runs/release_runs.rst).
+The main branch holds release 2.0, which is **not signed off yet**. Its
+RTL shares one multiplier in the RLS engine and is frozen at commit
+2bd283a, and the outline derived from it is smaller: die
+2310.72 x 1549.80 um (3.58 mm2), core 2290.56 x 1527.12 um, 54.0% with scan
+at the floorplan (run place20, runs/release2_freeze.rst). The last
+signed-off release is 1.1 (tag `v1.1`, commit 3fa8b6a): `make signoff` on a
+clean checkout ended SIGNOFF PASS with every own check passing, and
+`signoff run --release` on that build ended SIGNOFF PASS (32 passed)
+(doc/release_notes.rst, runs/release_runs.rst). The table below gives the
+release 1.1 figures unless a 2.0 run is named.
 
-Release 1.1 signs off the layout of release 1.0 against the kit's
-standard-cell Liberty, which the flow, the own checks and the hand-off
-models read. Release 1.0 had been signed off on the flow platform's older
-copy of that library, whose logic cells are about 3% faster, so its
-setup slack of +0.358 ns was 0.2 ns better than that of the models.
+## Release 2.0 so far
 
-RTL freeze is declared at commit aee4480, the last change to `rtl/`. The
-outline is fixed at the freeze values in flow/die_size.tcl: die
-2449.92 x 1644.30 um (4.028 mm2), core 2429.76 x 1621.62 um.
+- RLS engine: one 24x24 multiplier (two 24x12 halves over two stages) and
+  one accumulator issue the 56 products of a continuing slot, 83 cycles a
+  slot against 54 (the specification's schedule table). The rounded result
+  is registered once before the result registers load. The locked bench
+  passes on it, with body latency 906 symbol periods against 897.
+- Size (`make unit-cells` on 2bd283a): RLS engine without the divider
+  12,624 cells (1.1: 28,730; target at most 18,000), flat netlist 56,480
+  logic cells (1.1: 72,560; target at most 64,000).
+- Placement (place20, slow corner, placement parasitics): worst RLS path
+  +0.800 ns (the partial product); the rounding path that set 1.1's worst
+  slack ends at +1.229 ns. Worst overall -0.065 ns on a trajectory path
+  that the tree step's repair closes.
+- `make rls-bench`: the engine alone against the model over 334 slots,
+  with saturation at every narrowing point, rounding ties, every m and a
+  clamped divider. It runs in `make ci` and fails on a product issued one
+  step early (`make rls-bench-plant`).
+- The abstract LEF gives each pin the antenna gate and diffusion area
+  behind it, checked by `make check-views`.
+- Clock tree scripts for the skew (branch copy, later taps for leading
+  clock gates, SRAM taps that keep their lead through the repair round),
+  tried on the 1.1 placement (runs/cts_fourth.rst).
 
 ## Closed and open
 
-Every target of the requirements is met in the release run, and
-`signoff/pending` is empty. These items stay open:
+Release 2.0 is open. Not done yet:
 
-- The DRC runs the kit's main rules. Its extra rules ran flat on one
-  thread, and two of their parts had not finished after 3.5 h in signoff5,
-  so the sign-off configuration leaves them out (`decks.extra_rules =
-  false`), as the sign-off does at a release of over 10,000 cells, and
-  every run prints that they were not run. The extra rules are not checked
-  on this block.
-- Clock skew at slow is 0.566 ns against the 0.6 ns limit. The latest
-  registers sit between the stacked SRAMs in the west, behind one branch
-  buffer that drives five wires across the stack (runs/signoff_sixth.rst).
-- Two draws of the mutant check other than the sign-off's (seeds 1 and
-  2), run by hand, caught 20 and 24 of 30 mutants with the bench of the
-  release. The bench of 5a2fa81, which follows the release, catches 26 and
-  27 of 30, and the sign-off's draw still 30 of 30. Of the survivors left,
-  seven are argued from the RTL to change no port, without a proof, and
-  two (draw 2, mutants 21 and 29) have no killing test
-  (runs/mutants_survivors.rst).
+- The flow to GDS, the sign-off and the own checks on the 2.0 database,
+  the hand-off views from it, and the release run from a clean checkout.
+  The die-area goal (at most 3,850,000 um2) is met by the outline, but no
+  sign-off run has judged it yet.
+- The kit's extra DRC rules have never run to their end on this block.
+  The sign-off configuration leaves them out (`decks.extra_rules = false`),
+  as a release of over 10,000 cells does, and every run prints that.
+- The strip between `u_ring0` and `u_ring1` at the north edge holds no
+  cells. It cannot be closed up at 1.5:1, and a region that drew the
+  correlator and the ring controller into it stopped global placement
+  (runs/release2_freeze.rst).
+- Mutant draws other than the sign-off's (seeds 1 and 2) on the 2.0 RTL,
+  and proofs for the survivors, are in progress
+  (runs/mutants_survivors.rst gives the last recorded state).
 
 ## Targets and results
 
 Figures from the release run of release 1.1 (`make signoff` on a clean
 checkout of 3fa8b6a, runs/release_runs.rst) unless another run is named.
+They describe the signed-off 1.1 layout, not the 2.0 RTL on this branch.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
@@ -90,7 +104,7 @@ Verilator, Icarus Verilog, Python 3 with NumPy, and the IHP SG13G2 kit at
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing check: model self-check, bench, coverage and mutants, flow through global placement with its setup and floorplan checks, early sign-off (the test command) |
+| `make ci` | the landing check: model self-check, bench, coverage and mutants, the RLS engine bench, flow through global placement with its setup and floorplan checks, early sign-off (the test command) |
 | `make test` | the bench alone on the RTL |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow in `build/flow`, up to the GDS |
@@ -102,6 +116,7 @@ Verilator, Icarus Verilog, Python 3 with NumPy, and the IHP SG13G2 kit at
 | `make check-floorplan` | outline, macros, pins, layers, supply and scan chains (ends, order, balance) of the final database |
 | `make check-views` | the hand-off views against the final database, the pin plan and the latency report |
 | `make unit-cells` | cells, flops and area of each unit from a hierarchical synthesis |
+| `make rls-bench` | the RLS engine alone against the model (in `make ci`); `make rls-bench-plant` runs it on a copy with one schedule error and expects a failure |
 | `make pin-table` | rewrites the pin and strap tables of the integration notes from the final database |
 | `make reset-xprop` | four-state Icarus simulation: no control output unknown after reset |
 | `make scan-shift` | shift simulation through all eight chains of a database (`SCAN_ODB`) |
@@ -117,7 +132,7 @@ the committed files.
 | `rtl/` | SystemVerilog, one module a file |
 | `tb/` | the self-checking testbench |
 | `model/` | bit-exact reference model, case generator, model self-check |
-| `tests/` | generated cases, the four-state reset check and the scan shift check |
+| `tests/` | generated cases, the RLS engine bench, the four-state reset check and the scan shift check |
 | `constraints/` | SDC for the flow, the func, shift and capture modes, and the views |
 | `flow/` | ORFS configuration, hooks, the repair round on the routed block, own checks |
 | `signoff/` | sign-off configuration, locked limits, open items |
