@@ -42,6 +42,10 @@ release2     3fa8b6a   signoff  +0.156     0.000     +0.055    0        0      2
 synth20      2bd283a   synth    n/a        n/a       n/a       n/a      n/a    869,912        release2_freeze.rst
 place20      2bd283a   place    -0.065     -0.084    n/a       n/a      n/a    1,963,655      release2_freeze.rst
 place20-col  2bd283a   place    n/a        n/a       n/a       n/a      n/a    n/a            release2_freeze.rst (GPL-0305)
+clock_b      ef13f40+  grt      0.00       0.00      0.00      0        n/a    n/a            cts_fourth.rst (1.1 placement, skew 0.399 ns)
+clock_eco    ea1d1f3+  route    n/a        n/a       n/a       0        0      n/a            cts_fourth.rst (round on signoff5, skew 0.593 ns)
+cts20-base   f43673c   grt      0.00       0.00      0.00      0        n/a    n/a            cts_fourth.rst (skew 0.510 ns)
+cts20-new    240e812   grt      0.00       0.00      0.00      0        n/a    n/a            cts_fourth.rst (skew 0.433 ns)
 ============ ========= ======== ========== ========= ========= ======== ====== ============== ================================
 
 Area is the logic cell area for synthesis (buffers and ties aside) and

@@ -224,3 +224,32 @@ Not run
 - Nothing here ran on the 2.0 outline. The scripts take the SRAM boxes,
   the register tree and the gates from the database, but only this
   placement has exercised them.
+
+On the release 2.0 placement
+----------------------------
+
+We then ran the tree step and global route on the 2.0 placement (place20)
+twice: with the 1.1 scripts of commit f43673c (cts20-base) and with these
+scripts of commit 240e812 (cts20-new). Both used the flow's repairs, 4 and
+6 threads, and the clock check at both corners.
+
+=============================== ===================== =====================
+Figure, slow / fast             cts20-base            cts20-new
+=============================== ===================== =====================
+skew after the tree step        0.546 / 0.372 ns      0.441 / 0.342 ns
+skew at global route            0.510 / 0.349 ns      0.433 / 0.320 ns
+insertion at global route       1.986 / 1.029 ns      1.964 / 1.022 ns
+earliest register, slow, GRT    1.476 ns (u_traj      1.531 ns (u_select
+                                slot 8)               list_energy)
+latest register, slow, GRT      1.986 ns (u_hist      1.964 ns (u_hist
+                                dout[54])             dout[54])
+least SRAM lead, slow, GRT      0.219 ns (u_ring0)    0.187 ns (u_ring0)
+global route overflow           0                     0
+=============================== ===================== =====================
+
+The gated trajectory slots no longer set the early end. On this outline
+the latest registers are the history memory's capture flops, which the
+capture placement puts at the SRAM's pin row in the east. Every SRAM
+leads the latest register by at least 0.19 ns at slow. The routed and
+extracted figures of cts20-new were not ready when this record was
+written.
