@@ -144,6 +144,11 @@ rls-bench:
 rls-bench-plant:
 	tests/rls_bench/plant.sh
 
+# Proofs that the surviving mutants of the sign-off draws change no output
+.PHONY: proofs
+proofs:
+	tests/proofs/run.sh
+
 # Landing check
 ci: model-check function rls-bench early
 
@@ -167,6 +172,7 @@ signoff: final
 	SCAN_ODB=$(FLOW_RESULTS)/6_final.odb $(MAKE) scan-shift || status=1; \
 	$(MAKE) reset-xprop || status=1; \
 	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) proofs || status=1; \
 	exit $$status
 
 # Divider loop on the sign-off run's slow extraction, with the func constraints

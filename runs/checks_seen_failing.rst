@@ -74,3 +74,49 @@ Check                       Bad input                                           
 The bench resets the engine only at the start, keeps ``test_en`` low and
 changes m only while the engine is idle, as the top does. A reset in the
 middle of a slot and the scan path are therefore not covered by it.
+
+Mutant proofs and the extra bench
+---------------------------------
+
+Each proof of ``tests/proofs/run.sh`` was run once more on a copy of the RTL
+with a fault that breaks the argument it rests on. The runner's ``--break``
+option plants the fault in both the committed and the mutated copy, and a
+deeper induction lets the base case find a trace. For example::
+
+  PROOF_OUT=build/proofs/broken PROOF_DEPTH=16 tests/proofs/run.sh --break ring_ctrl.sv \
+    's/if (rst || egress_stop || egress_start) begin/if (rst || egress_start) begin/' egress_take
+
+  proofs: egress_take FAIL after 4 s, see build/proofs/broken/egress_take/sby.log
+  proofs:   failed assertion front_end_proof._witness_.check_895 at front_end.sv:100.7-100.44 step 8
+
+The extra bench's runs were seen failing on the mutants that they were
+written for, in the ``--seed 2`` mutants run in
+``build/signoff/mutants_s2_after``. Steps are solver steps, two a clock cycle
+in the proofs with a clock gate.
+
+================================ ============================================ ================================================
+Check                            Bad input                                    Result
+================================ ============================================ ================================================
+proof ``egress_take``            egress queue not emptied at ``egress_stop``  FAIL at step 8, the queue not empty with the
+                                 (depth 16)                                   egress idle
+proof ``egress_return``          the same fault (depth 16)                    FAIL at step 6, the queue pointers of the two
+                                                                              copies differ
+proof ``list_clear``             list entry 5 keeps its valid bit through a   FAIL at step 11, a valid entry's energies differ
+                                 header start (depth 16)
+proof ``select_after_reset``     the selector's reset sets ``slot_valid``     FAIL at step 1
+                                 (depth 8)
+proof ``read_valid_reset``       a new slot keeps ``w1_re`` (depth 48)        FAIL at step 35, w1 still differs after the
+                                                                              new slot's first step
+proof ``pi1_hold``               first alpha product issued in step 19        FAIL at step 55, ``pi1_re`` differs when an
+                                 (depth 64)                                   issue selects it
+proof ``ring2_bist_read``        memory-test read data taken a cycle late     FAIL at step 6, ``bist_dout`` differs
+                                 (``READ_STAGES`` 5, depth 10)
+proof ``load_before_go``         the egress starts a waiting body without     FAIL at step 6, the egress busy while the
+                                 ``body_go`` (depth 45)                       selector matches
+proof ``slot3_clock``            stepped pair written by ``pair`` in place of FAIL at step 17, the tap count or pair a cycle
+                                 ``step_pair`` (depth 30)                     ahead while the egress is active, and a
+                                                                              stepped pair that differs
+extra bench ``+test=list_tail``  mutant 29 of ``--seed 2``                    BENCH FAIL, slot 11 at delay 217 in place of 33
+extra bench ``+test=status_age`` mutant 26 of ``--seed 2``                    BENCH FAIL, a frame counted in a copy read
+                                                                              61.29 ns after its start (at least 68.33 ns)
+================================ ============================================ ================================================

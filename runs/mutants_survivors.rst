@@ -1,135 +1,185 @@
 Surviving mutants
 =================
 
-Three mutants of the sign-off check ``mutants`` outlived the bench in
-earlier runs. Each was planted by hand in a scratch copy of the RTL and
-the bench run on it, with the results below. None of them could be given
-a killing test, because none changes what the block's ports do. The RTL
-and the draw are unchanged.
+We ran the sign-off check ``mutants`` on the RTL of the shared-multiplier RLS
+engine (commit 2bd283a, every other unit as in release 1.1), in the default
+draw and in the draws of ``--seed 1`` and ``--seed 2``. Nine mutants outlived
+the locked bench. Two of them do change the ports, and a new extra bench now
+catches them. The other seven change no output of the block. For each of
+those a proof on a scratch copy of the RTL, with the mutant planted by script,
+shows it, and ``make proofs`` runs all of them.
 
-=========================================== ============================= =====================================
-Mutant                                      Bench on the planted copy     Why no test sees it
-=========================================== ============================= =====================================
-91: ``u_egress.active`` stuck at 1 in       11 of 11 runs pass            ``egress_word_valid`` is only high
-``active & need_word``                                                    while the egress is active
-(rtl/axis_egress.sv:88)
-108: ``u_rls.u_divider.rst`` stuck at 0     11 of 11 runs pass, and a     the read registers are reloaded
-as the reset of ``u_rls.read_valid``        scratch case with a reset     before any use after a reset
-(rtl/rls_engine.sv:596)                     during a history read
-trajectory slot clock gate, clock pin       11 of 11 runs pass (slots     a slot is never read within half a
-inverted (seed 1 draw, number 16)           0, 3 and 11)                  clk cycle of its update
-trajectory slot clock gate, enable pin      7 to 11 runs fail on every    caught
-inverted                                    slot 0 to 11
-=========================================== ============================= =====================================
+============ =========================== =========== ========== =============== ==============
+Draw         Folder (``build/signoff/``) All, before All, after Control, before Control, after
+============ =========================== =========== ========== =============== ==============
+default      ``mutants_default``,        30 of 30    30 of 30   18 of 20        18 of 20
+             ``mutants_default_after``
+``--seed 1`` ``mutants_s1``,             27 of 30    27 of 30   20 of 20        20 of 20
+             ``mutants_s1_after``
+``--seed 2`` ``mutants_s2``,             27 of 30    29 of 30   19 of 20        19 of 20
+             ``mutants_s2_after``
+============ =========================== =========== ========== =============== ==============
 
-For mutant 91 the egress queue of the ring controller fills only at the
-start of a body and empties at its stop, on the same edges on which the
-egress sets and clears ``active``, and both units leave the same reset
-together. A k-induction proof (SymbiYosys, smtbmc, depth 4) on a scratch
-copy of ``ring_ctrl`` and ``axis_egress`` with two probe outputs added
-showed that the queue, its read tags, the reserved count and the words
-left are all zero whenever the egress is idle, and that no word is valid
-then. The same proof fails when the ring controller is changed not to
-empty its queue at a stop, so the proof can fail. It is not part of the
-repository's tests.
+Every run passed its bars before and after. The sign-off does not read our
+proofs, so the seven proved mutants still count as survivors in its figures.
+In the ``--seed 1`` control draw it set mutant 92 (``u_ring1.read_reg`` stuck
+at 1) aside by its own rule and drew another. The mutants were run with
+``signoff run signoff/hamal_cht.toml --only mutants [--seed N] --out
+build/signoff/FOLDER -j 6``, and the draws after the change give::
 
-For mutant 108 the mutant captures history words 2 to 5 during a reset
-that the real design ignores, but every slot is empty after a reset, so
-the first slot is new and initialised, and a continuing slot reads all six
-words before it uses any. The only other difference is on the history
-SRAM's data pins while no write is made, which the mutants rules set
-aside.
+  default   note: survivor 91 (control): rtl/axis_egress.sv:88: u_egress.active stuck at 1 ...
+  default   note: survivor 108 (control): rtl/rls_engine.sv:610: u_rls.u_divider.rst stuck at 0 ...
+  --seed 2  26,all,caught,hamal_cht_extra_tb.test=status_age,"rtl/cfg_sync.sv:201: ...
+  --seed 2  29,all,caught,hamal_cht_extra_tb.test=list_tail,"bit 2 of a constant inverted ...
 
-Draws 1 and 2
--------------
+======= === ============================================================ ============================
+Draw    No. Mutant                                                       Resolution
+======= === ============================================================ ============================
+default 91  ``u_egress.active`` stuck at 1 in ``active & need_word``     proved, ``egress_take``
+            (rtl/axis_egress.sv:88)
+default 108 ``read_valid`` of the RLS engine loses its reset             proved, ``read_valid_reset``
+            (rtl/rls_engine.sv:610)                                      with ``select_after_reset``
+seed 1  6   ``u_ring2.read_reg`` high in every memory-test cycle         proved, ``ring2_bist_read``
+            (rtl/sram_512x64.sv:29)
+seed 1  16  slot 3 trajectory clock gate on the inverted clock           proved, ``slot3_clock``
+            (rtl/clock_gate.sv:10)                                       with ``load_before_go``
+seed 1  24  bit 21 of ``pi1_re`` inverted on its hold path               proved, ``pi1_hold``
+            (rtl/rls_engine.sv:696)
+seed 2  24  header clear of ``list_energy[5]`` lands on entry 4          proved, ``list_clear``
+            (rtl/tap_select.sv:243)
+seed 2  26  status request restarted without waiting for the             caught, ``+test=status_age``
+            acknowledge to fall (rtl/cfg_sync.sv:201)
+seed 2  29  insert into list entry 11 writes no energy                   caught, ``+test=list_tail``
+            (rtl/tap_select.sv:255, address bit 2 of the write inverted)
+seed 2  93  egress return taken in the cycle of ``egress_stop``          proved, ``egress_return``
+            (rtl/ring_ctrl.sv:211)
+======= === ============================================================ ============================
 
-Two other draws of the check (``--seed 1`` and ``--seed 2``) first caught 20
-and 24 of 30 all-module mutants, under the 85% bar. We answered them with
-new checks and one new run, and left the RTL and the draws as they were.
+Each proof runs alone as ``tests/proofs/run.sh NAME``, all of them as ``make
+proofs``. The bench runs as any [[extra_bench]] run of the sign-off.
 
-=========================== ==================================================
-Bench change                What it checks
-=========================== ==================================================
-STATUS after the drain      every run reads STATUS 16 times once the input
-                            has ended, and bit 30 (a configuration copy is
-                            open) must be clear
-capture mode (config)       with pclk stopped and ``test_mode`` high, APB
-                            reads of ID, FORGET and THRESH are driven on clk
-                            and must be answered on clk
-memory test patterns        the top byte is inverted at odd addresses, so bit
-                            63 is written high in every macro
-ring contents (bist)        before its own writes the memory test reads the
-                            four banks at eight addresses, places the bank 0
-                            word in the input and checks that the other
-                            three words hold the next nine input symbols
-``+test=limits``            a new case: RLS sums on rounding ties, tap
-                            saturation in slots 2 and 3, and a ranked list
-                            whose twelfth lag is not its weakest
-=========================== ==================================================
+Of the earlier draws' survivors, the default draw's 91 and 108, the first
+draw's 6 and 16 and the second draw's 26, 29 and 93 are drawn again (the last
+three now as 24, 26 and 93 of ``--seed 2``). Draw 1's 21 and 104 and draw 2's
+21 were mutants of the four-multiplier engine, which is gone, and draw 1's 28
+(a lane gate enable without its reset) is in none of the three draws.
 
-The limits case comes from ``model/gen_cases.py``, which can now switch a
-path on and off per frame (``levels``). Its header values were picked with
-the model so that the first RLS update of slots 2 and 3 lands on the
-rounding ties that the draws' accumulator mutants move.
+The extra bench
+---------------
 
-======= ==== ========================================================== ===========================================
-Draw    No.  Mutant                                                     Outcome
-======= ==== ========================================================== ===========================================
-1       4    ``carry_b`` counts ``negate[2]`` as one                    caught by limits
-1       12   ``u_hist.data_reg[63]`` stuck at 0                         caught by bist
-1       13   ``copy_pending`` inverted                                  caught by the STATUS check (mixed)
-1       17   ``u_clock_mux`` select stuck at 0                          caught by config (capture mode)
-1       20   upper tap limit of ``following_word[1]`` reads -1          caught by limits
-1       22   BIST address bit 7 inverted into ``u_ring1``               caught by bist (ring contents)
-1       6    ``u_ring2`` read request high in every BIST cycle          survives, see below
-1       16   slot 3 clock gate on the inverted clock                    survives, see above
-1       21   ``select_y[2]`` shows ``pi2_re`` for an idle issue slot    survives, see below
-1       28   lane gate enable without the reset                         survives, see below
-1       104  ``emit_load`` in every step of a continuing slot           survives (control draw), see below
-2       2    ``sum_b[16]`` stuck at 1                                   caught by limits
-2       17   clock mux ``clk`` input stuck at 0                         caught by config (capture mode)
-2       25   ``list_valid[11]`` not shifted when the list fills         caught by limits
-2       21   bit 1 of the negated lane 3 product inverted               survives, no stimulus found yet
-2       26   header clear of ``list_energy[5]`` lands on entry 4        survives, see below
-2       29   status request restarted before its acknowledge falls      survives, see below
-2       93   egress return taken in the cycle of ``egress_stop``        survives (control draw), see below
-======= ==== ========================================================== ===========================================
+``tests/extra/hamal_cht_extra_tb.sv`` has two runs.
 
-Why the others change no port, from reading the RTL (no proof was run on
-them):
+``+test=list_tail`` sends two PN420 frames through a channel of thirteen paths
+above the threshold, each weaker than the one before, and checks every output
+beat against the reference model. Lags arrive in increasing order, so each
+path lands at the end of the ranked list. The twelfth takes entry 11 and the
+thirteenth must then be dropped. Mutant 29 writes no energy into entry 11, so
+the thirteenth, and each weaker lag above the threshold after it, takes its
+place in turn. In the second header the last of them is lag 217, and slot 11
+is tracked there instead of at 33::
 
-- 6: a BIST read is taken into ``bist_dout`` only in the cycle that its own
-  request returns, and a write with the read enable also high writes the
-  same word (the macro only passes the data through). Functional accesses
-  do not use this path.
-- 21: ``select_y[2]`` changes only while no operation is issued, when
-  ``select_x[2]`` is zero, so the product is zero and nothing is written.
-- 28: every lane loads its accumulator with the first chip of each pass,
-  and a pass is read out only after it has ended, so the reset value of an
-  accumulator is never read.
-- 104: the extra loads all go to the slot in progress, the loads of steps
-  51 to 53 carry the same, final values, and the last one still lands
-  three cycles before ``body_go``.
-- 26: ``list_energy`` is read only behind ``list_valid``, and an entry
-  becomes valid only together with a new energy.
-- 29: the status holding register can change while pclk captures it. In a
-  zero-delay simulation the capture still takes one whole value, so no run
-  can see it. The clock-domain crossing check is the place for it.
-- 93: the egress queue pointers and fill count clear in the same cycle
-  and have priority, so the stray word is overwritten before it is read.
+  ERROR at 667337.12 ns: body 0 s 0 beat 6: expected 884210428782504a seen b67ecff28782504a
 
-Mutant 21 of draw 2 needs an RLS sum with lane 3 negated (the error, the
-weight update, ``T22`` or the imaginary prediction) to sit within two counts
-of a rounding boundary. The limits case does not reach one, and a longer
-search was not run.
+``tests/extra/gen_extra.py`` writes the case with the model.
 
-======================= ================ ================
-Draw (all modules)      Before           After
-======================= ================ ================
-default                 30 of 30         30 of 30
-``--seed 1``            20 of 30         26 of 30
-``--seed 2``            24 of 30         27 of 30
-======================= ================ ================
+``+test=status_age`` resets the clk side 300 times with ``rst_n`` held for
+exactly the minimum eight cycles, at random phases against pclk, and reads
+STATUS back to back while the input opens and while one frame start is taken.
+A status copy is taken on a clk edge after the change it shows, crosses a
+two-flop synchronizer and is loaded on the pclk edge after it, and a read takes
+STATUS at the end of its setup phase. So no read whose setup phase ends within
+one clk and three pclk periods (68.33 ns) of a change may show it. The
+committed RTL's youngest copy was 77.10 ns old. Mutant 26 starts a new request
+while the acknowledge of the last one is still high, and reloads the holding
+register while pclk may be taking it::
 
-The control draws stayed at 19 of 20 for both seeds and at 18 of 20 for the
-default draw, whose coverage still passes (lines 99.3%, branches 97.9%).
+  ERROR at 41694.00 ns: STATUS 00000001 read at 41673.80 ns, 61.29 ns after the frame start was taken
+
+Both runs pass with no mutant (1.4 s and 0.7 s in ``bench1`` of each mutants
+run). ``--only lock,design,bench`` (folder ``mutants_bench_check``) passed, but
+its bench group runs only the twelve runs of the locked bench, so it says
+nothing of the extra one.
+
+The proofs
+----------
+
+A proof builds a miter: the committed module and a renamed copy with the
+mutation, side by side on the same inputs, with the units around them that
+the argument needs. ``tests/proofs/run.sh`` copies the files from ``rtl/`` to
+``build/proofs/NAME``, plants the mutation by ``sed`` and fails unless exactly
+one line changed. SymbiYosys proves by k-induction (smtbmc with Yices, slang
+front end) that the copies' outputs agree in every cycle from a start of zeros.
+The outputs are those the rest of the block reads, each in the cycles in which
+it reads it: an SRAM's address only with a request and its data only with a
+write, the trajectory loads only with ``load_valid``. The induction
+needs more than the outputs, so each proof also asserts that the two copies
+hold the same state, except for the registers that the mutant touches, and
+where those may differ.
+
+A few parts of the block are modelled rather than copied.
+
+- The proofs with a clock gate run one solver step per clock phase, and the
+  kit's gate is a latch that is open while the clock is low, followed by an
+  AND. In ``slot3_clock`` the inputs, which come from registers of other
+  units, change only on the rising edge. The RLS proofs let theirs change in
+  every phase.
+- Both copies of the RLS engine take their partial products from one free
+  input. The proof shows the operands equal in both copies (or the y operand
+  zero), so this covers every product the multiplier can give, and the solver
+  never has to show two multipliers equal.
+- Both copies of ring bank 2 read one shared free word, which stands for the
+  macro's contents at the address read. The copies make the same writes, so
+  their contents agree.
+
+Two lemmas, proved on the committed RTL alone, carry what a mutant proof
+assumes about the units around it. ``select_after_reset`` shows that the
+selector offers no slot in the first seven cycles after a reset.
+``load_before_go`` shows, over the selector, the RLS engine and the egress,
+that trajectory loads and clears come only while the egress is idle, and that
+``body_go`` comes no sooner than the third cycle after a load and the second
+after a clear. Every unit resets from its own register of the same tracker
+reset, so the proofs give the units one reset.
+
+================== ===== ===== ==============================================================
+Proof              Depth Time  What it shows
+================== ===== ===== ==============================================================
+egress_take        2     13 s  the egress queue is empty whenever the egress is idle (the
+                               release 1.1 argument), so the take needs no ``active`` term
+egress_return      2     10 s  a word returned in the cycle of ``egress_stop`` lands in a
+                               queue entry that holds no word and is written again before use
+list_clear         2     50 s  a list energy is read only behind its valid bit, and while
+                               the list turns through matching it is read nowhere
+select_after_reset 8     5 s   no slot within seven cycles of a reset
+read_valid_reset   4     42 s  a reset during the history reads captures only into w1
+                               (``read_word`` is still reset), and the next slot writes w1
+                               before it reads it
+pi1_hold           4     35 s  ``pi1_re`` is read only in odd steps (21, 43, 57), an even
+                               number of turns after its write in step 14
+ring2_bist_read    2     10 s  the extra macro reads land in cycles in which neither the
+                               memory-test port nor a ring read takes the bank's word
+load_before_go     4     4 s   the timing of loads, clears and ``body_go`` above
+slot3_clock        4     572 s slot 3 loads half a cycle early with the same values, the
+                               tap count and pair that it shows a cycle early are never
+                               sent, and no pair 1 is taken in the cycle of its load
+================== ===== ===== ==============================================================
+
+The depth counts solver steps, two a cycle in the proofs with a clock gate.
+``make proofs`` took 12 min 21 s, most of it in ``slot3_clock``, while other
+runs shared the machine.
+
+Each proof was also run on a broken copy and failed, as listed in the record
+of checks seen failing.
+
+Not covered
+-----------
+
+- The proofs rest on the top's structure as it stands: one reset value for the
+  units, and inputs from other units' registers. Neither is proved.
+- ``slot3_clock`` holds the gates' test enable low, as the sign-off's
+  [[inserted]] entry holds ``scan_en``. In scan shift the gate is transparent
+  and slot 3 would load on every falling edge.
+- ``status_age`` catches mutant 26 by the age of a copy, which a zero-delay
+  simulation can see. That the holding register can change while pclk takes
+  it is a crossing fault, and only the clock-domain crossing check can judge
+  it.
+- Coverage was not run again with the extra bench.

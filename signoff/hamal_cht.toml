@@ -253,3 +253,9 @@ built = "build/views/hamal_cht_*.sdc"
 [[rebuilt]]
 committed = "views/clock_latency.txt"
 built = "build/views/clock_latency.txt"
+
+# Extra bench: a ranked list that overflows its last entry, and the age of STATUS reads
+[[extra_bench]]
+top = "hamal_cht_extra_tb"
+files = ["tests/extra/hamal_cht_extra_tb.sv"]
+plusargs = ["+test=list_tail", "+test=status_age"]

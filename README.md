@@ -120,6 +120,7 @@ Verilator, Icarus Verilog, Python 3 with NumPy, and the IHP SG13G2 kit at
 | `make pin-table` | rewrites the pin and strap tables of the integration notes from the final database |
 | `make reset-xprop` | four-state Icarus simulation: no control output unknown after reset |
 | `make scan-shift` | shift simulation through all eight chains of a database (`SCAN_ODB`) |
+| `make proofs` | k-induction proofs that the surviving mutants of the three mutant draws change no output (in `make signoff`) |
 
 `build/` may be a link to a scratch folder; every result is rebuilt from
 the committed files.
