@@ -43,8 +43,11 @@ release 1.1 figures unless a 2.0 run is named.
 - The abstract LEF gives each pin the antenna gate and diffusion area
   behind it, checked by `make check-views`.
 - Clock tree scripts for the skew (branch copy, later taps for leading
-  clock gates, SRAM taps that keep their lead through the repair round),
-  tried on the 1.1 placement (runs/cts_fourth.rst).
+  clock gates, SRAM taps that keep their lead through the repair round).
+  On the 2.0 placement, slow skew at global route is 0.433 ns against
+  0.510 ns with the 1.1 scripts, and every SRAM leads the latest register
+  by at least 0.19 ns (runs cts20-base and cts20-new, runs/cts_fourth.rst).
+  No routed or extracted figure of the new tree exists yet.
 
 ## Closed and open
 
@@ -61,9 +64,14 @@ Release 2.0 is open. Not done yet:
   cells. It cannot be closed up at 1.5:1, and a region that drew the
   correlator and the ring controller into it stopped global placement
   (runs/release2_freeze.rst).
-- Mutant draws other than the sign-off's (seeds 1 and 2) on the 2.0 RTL,
-  and proofs for the survivors, are in progress
-  (runs/mutants_survivors.rst gives the last recorded state).
+- Mutants on the 2.0 RTL: the default draw and draws `--seed 1` and
+  `--seed 2` catch 30, 27 and 29 of 30. Of the nine survivors, two are
+  killed by the extra bench (tests/extra) and seven are proved by
+  `make proofs` to change no output, from a start of zeros. Those proofs
+  model the clock gate, the multiplier and one SRAM bank, and assume that
+  the units leave reset together; the record argues these models without
+  a machine check (runs/mutants_survivors.rst). The sign-off does not read
+  the proofs, so it still counts the seven as survivors.
 
 ## Targets and results
 
@@ -99,7 +107,7 @@ They describe the signed-off 1.1 layout, not the 2.0 RTL on this branch.
 Tools that the project needs, all installed on the build machine:
 `signoff` (the sign-off command), OpenROAD-flow-scripts at `$FLOW_HOME`
 with OpenROAD and Yosys, KLayout, Magic and Netgen (used by `signoff`),
-Verilator, Icarus Verilog, Python 3 with NumPy, and the IHP SG13G2 kit at
+Verilator, Icarus Verilog, SymbiYosys with Yices (for `make proofs`), Python 3 with NumPy, and the IHP SG13G2 kit at
 `$PDK_ROOT`.
 
 | Command | What it does |
