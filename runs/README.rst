@@ -46,6 +46,7 @@ clock_b      ef13f40+  grt      0.00       0.00      0.00      0        n/a    n
 clock_eco    ea1d1f3+  route    n/a        n/a       n/a       0        0      n/a            cts_fourth.rst (round on signoff5, skew 0.593 ns)
 cts20-base   f43673c   grt      0.00       0.00      0.00      0        n/a    n/a            cts_fourth.rst (skew 0.510 ns)
 cts20-new    240e812   grt      0.00       0.00      0.00      0        n/a    n/a            cts_fourth.rst (skew 0.433 ns)
+route20-base f43673c   signoff  -0.010     -0.010    -0.023    0        0      2,139,405      route_release2_first.rst (no repair round)
 ============ ========= ======== ========== ========= ========= ======== ====== ============== ================================
 
 Area is the logic cell area for synthesis (buffers and ties aside) and
