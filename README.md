@@ -48,6 +48,12 @@ release 1.1 figures unless a 2.0 run is named.
   0.510 ns with the 1.1 scripts, and every SRAM leads the latest register
   by at least 0.19 ns (runs cts20-base and cts20-new, runs/cts_fourth.rst).
   No routed or extracted figure of the new tree exists yet.
+- A first route of the 2.0 block with the 1.1 clock scripts and without
+  the repair round (route20-base, runs/route_release2_first.rst) routed
+  with 0 router violations. Its sign-off missed setup by 0.010 ns, SRAM
+  input hold by 0.023 ns, and the clock slew limit at one history capture
+  flop, whose leaf clock net spreads over 800 um. That net must be split
+  in the tree step before the release run.
 
 ## Closed and open
 
