@@ -21,13 +21,20 @@ design area after routing   2,139,405 um2 (61%)
 final report                worst setup slack +0.37 ns, TNS 0 (flow estimate)
 =========================== ==================================================
 
-Sign-off, as far as it had run when this record was written::
+Sign-off::
 
   FAIL  slack  setup/func/slow_1p08V_125C: -0.009569 ns, u_traj.pair[0] to u_traj.pair_data[34]; 1 of 17879 endpoints
                hold/func/slow_1p08V_125C: -0.022601 ns, u_hist.data_reg[39] to u_hist.u_macro/A_DIN[39]; 3 endpoints
   FAIL  clocks slew/func/typ_1p20V_25C: 170.36 ps (at most 150), u_hist.dout[38]$_DFF_P_/CLK; 1 of 8674 pins over
   PASS  design bench size structure coverage crossings equiv antenna parasitics electrical corners grid
-        placement constrained exceptions sdc power macros
+        placement constrained exceptions sdc power macros ir lvs routing gatesim mutants rtl drc goals
+  ERROR rebuilt  (no views were built in this run)
+
+The goals include the die area (3,581,154 um2 against the ceiling of
+3,850,000 um2). The static drop is 0.12% on VDD (1.39 mV) and 0.11% on VSS
+(1.36 mV). The DRC ran the kit's main rules; the extra rules were not run.
+The ``faults`` group had not ended when this record was written, so the
+run's verdict and its power figure are not given here.
 
 The setup and hold misses are of the size that the repair round mends on
 the extracted block (0.01 and 0.02 ns). The slew miss is a fault of the
