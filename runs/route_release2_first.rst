@@ -33,8 +33,14 @@ Sign-off::
 The goals include the die area (3,581,154 um2 against the ceiling of
 3,850,000 um2). The static drop is 0.12% on VDD (1.39 mV) and 0.11% on VSS
 (1.36 mV). The DRC ran the kit's main rules; the extra rules were not run.
-The ``faults`` group had not ended when this record was written, so the
-run's verdict and its power figure are not given here.
+The workload's power is 53.40 mW (release 1.1: 52.81 mW). The run ended::
+
+  SIGNOFF FAIL hamal_cht (not signed off): 26 passed; failed: slack, clocks, rebuilt, faults, record
+
+Besides slack and clocks, ``rebuilt`` and the ``view_pin_moved`` fault
+failed because this run built no views, and ``record`` failed because the
+recorded figures are still release 1.1's (die 4,028,403 um2, 150,868
+synthesized cells), which the 2.0 release run must record again.
 
 The setup and hold misses are of the size that the repair round mends on
 the extracted block (0.01 and 0.02 ns). The slew miss is a fault of the
