@@ -57,11 +57,43 @@ configuration copy has arrived; otherwise it is high in every cycle, so the
 input never stalls.
 
 The block is rated for symbols at a mean of 7.56 Msym/s, one every
-1000/63 = 15.873 ``clk`` cycles. Any spacing between symbols is accepted,
-down to symbols on consecutive edges. The 1,400-period deadline of the tap
-output holds at the mean rate, where 1,400 periods are 22,222 cycles. Input
-that stays faster than the mean after a header can bring the ingress to the
-waiting body before it leaves, which is an overrun.
+1000/63 = 15.873 ``clk`` cycles. Symbols may come on consecutive edges, but
+each frame start must be accepted at least 17,684 ``clk`` cycles after body
+symbol 294 of the frame before it if that frame has a PN945 header, and at
+least 5,283 cycles after body symbol 174 if it has a PN420 header (body
+symbols counted from 1). Faster input is not allowed. A frame start that
+comes sooner can start the next correlation before the previous header has
+been matched, so the tracked slots are lost and a body can leave early, out
+of order or with no valid slots.
+
+These limits hold for ``TAPS`` = 12 and are bounds counted from the RTL, not
+measurements. The two symbols complete the last ring word that the
+correlator reads for the header. From there the limit covers the rest of
+the correlation and the work on the header that must end before the next
+frame start:
+
+=============================================================== ====== =====
+Cycles after the last symbol that the correlator reads          PN945  PN420
+=============================================================== ====== =====
+correlation passes, each started once its samples are in        16,627 4,226
+read-out, ranking, matching, 12 continuing RLS slots, release   1,057  1,057
+total                                                           17,684 5,283
+=============================================================== ====== =====
+
+A pass takes one cycle per sample, 526 (PN945) or 270 (PN420), plus 7
+cycles to start and at most 2 cycles lost to ingress writes on the bank
+that it reads. The first pass's samples are complete 495 symbols (PN945) or
+240 (PN420) before the last one's, and the count starts every later pass
+right after the one before it. If the output holds up the matching, the
+matching starts at the latest 4 cycles after the symbol with which the
+ingress overruns the waiting body. That symbol comes at least 1,834 symbols
+before the next frame start, and the header's work ends 1,036 cycles after
+it, so the output does not change the limits.
+
+The 1,400-period deadline of the tap output holds at the mean rate, where
+1,400 periods are 22,222 cycles. Input that stays faster than the mean after
+a header can bring the ingress to the waiting body before it leaves, which
+is an overrun.
 
 A reset reaches the ports with a delay. From the first ``clk`` edge that
 samples ``rst_n`` low (or ``bist_en`` high), ``s_axis_tready`` and
