@@ -7,14 +7,15 @@ synchronizer and the ICI-aware equalizer, takes symbols on a 32-bit
 AXI4-Stream on the west edge and sends one tap set per body symbol on a
 64-bit AXI4-Stream on the east edge. It runs on ``clk`` at 120 MHz, with an
 APB port on its own asynchronous ``pclk`` and the memory test and scan ports
-on the south edge. The outline is 2449.92 x 1644.30 um and holds six
+on the south edge. The outline is 2310.72 x 1549.80 um and holds six
 single-port SRAMs. Ports and registers are specified in the interface
 description, and the algorithm, clocking and floorplan in the specification.
 
-The block is signed off at release 1.1 (tag ``v1.1``, commit 3fa8b6a).
+The block is signed off at release 2.0 (tag ``v2.0``, commit bec40ea).
 Unless another run is named, figures on this page come from its release
-run, ``make signoff`` on a clean checkout of 3fa8b6a (run record "Release
-runs"), which rebuilt the committed views exactly. The sign-off, the flow,
+run, ``make signoff`` on a clean checkout of bec40ea on 12 threads (run
+record "Second 2.0 route: route20"), which routed a database identical to
+route20's and rebuilt the committed views exactly. The sign-off, the flow,
 the views and the own checks all read the kit's standard-cell Liberty.
 
 Views
@@ -108,8 +109,8 @@ south APB with ``pclk`` and ``preset_n``, memory test ``bist_*``,     240  Metal
 east  tap output ``m_axis_*``                                         67   Metal3
 ===== =============================================================== ==== ======
 
-The west and east pins sit below the SRAM stacks, between y = 424 and
-861 um, so that they meet the ingress and the egress. Every pin with its
+The west and east pins sit below the SRAM stacks, between y = 262 and
+766 um, so that they meet the ingress and the egress. Every pin with its
 coordinates and layer is listed at the end of this page (Pin list), and
 every port is timed with ``sg13g2_buf_4`` as its driver and 20 fF as its
 load.
@@ -118,7 +119,7 @@ Clocks
 ------
 
 ``clk`` enters on the west edge and drives one tree, rooted near the middle
-of the die, to 9,136 flops and the six SRAM clock pins. The top must
+of the die, to 8,524 flops and the six SRAM clock pins. The top must
 balance it against the synchronizer and the equalizer. The figure to
 balance to is the ``balance`` line of each corner in the clock latency
 report, the mean latency of the ``clk`` flops from the ``clk`` pin, and the
@@ -128,13 +129,13 @@ given as its late arrival, counted with the port buffer.
 ====== ===================== ========= ========= ========= ===========
 Corner Conditions            Balance   Latest    Skew      Run
 ====== ===================== ========= ========= ========= ===========
-slow   1.08 V, 125 C         1.670 ns  2.285 ns  0.566 ns  release 1.1
-fast   1.32 V, -40 C         0.754 ns  1.122 ns  0.342 ns  release 1.1
+slow   1.08 V, 125 C         1.503 ns  1.915 ns  0.393 ns  release 2.0
+fast   1.32 V, -40 C         0.666 ns  0.942 ns  0.274 ns  release 2.0
 ====== ===================== ========= ========= ========= ===========
 
 The limits are 2.7 ns of insertion delay and 0.6 ns of skew at both
 corners, and both are met. The top should allow for the full spread of
-1.463 to 2.029 ns at slow when it balances paths into the block's registers
+1.418 to 1.811 ns at slow when it balances paths into the block's registers
 and SRAMs.
 
 ``pclk`` runs at 50 MHz and is asynchronous to ``clk``. It enters on the
@@ -247,16 +248,16 @@ of the pin list.
 
 The chip's TopMetal2 grid runs east to west and lands on these straps with
 TopVia2 at every crossing. A TopMetal2 strap anywhere between the bottom
-and the top of the straps crosses all 32 straps of each net, so the chip
-can choose its own TopMetal2 pitch. More straps lower the drop in the chip
-grid, which adds to the block's own.
+and the top of the straps crosses all 31 ``VSS`` and 30 ``VDD`` straps, so
+the chip can choose its own TopMetal2 pitch. More straps lower the drop in
+the chip grid, which adds to the block's own.
 
 =============================== ======================== ===========
 Figure                          Value                    Run
 =============================== ======================== ===========
-power, sustained PN945 workload 52.8 mW (typical, 1.2 V) release 1.1
-static IR drop, ``VDD``         0.10% (1.24 mV)          release 1.1
-static IR drop, ``VSS``         0.10% (1.26 mV)          release 1.1
+power, sustained PN945 workload 52.0 mW (typical, 1.2 V) release 2.0
+static IR drop, ``VDD``         0.15% (1.84 mV)          release 2.0
+static IR drop, ``VSS``         0.13% (1.58 mV)          release 2.0
 =============================== ======================== ===========
 
 The power is that of the bench's sustained PN945 workload at the typical
@@ -265,8 +266,8 @@ delays, so glitch power is left out, and the SRAMs count with the power
 tables of the kit's Liberty views. The figure is therefore an estimate. The
 IR drop was computed with every TopMetal1 strap as an ideal feed. The limit
 of 3% per rail covers the chip's grid and the block together, so the chip's
-drop from its supply to these straps must stay within 2.89% at the block's
-current of about 44 mA.
+drop from its supply to these straps must stay within 2.84% at the block's
+current of about 43 mA.
 
 Keep-outs
 ---------
@@ -278,7 +279,7 @@ its routing over the block. The signal pins sit on the outline on Metal2
 (south) and Metal3 (west and east), and the chip connects them from
 outside. The block needs no halo of its own, because its rows start
 10.08 um inside the west and east edges and 11.34 um inside the south and
-north edges. In the release abstract the obstructions end at y = 1633.59
+north edges. In the release abstract the obstructions end at y = 1539.09
 um, the top of the block's grid, so the 10.71 um strip along the north edge
 is open in the abstract although it lies inside the outline. The chip
 should treat it as part of the block.
@@ -329,7 +330,7 @@ Full scan uses eight chains on ``clk``, from ``scan_in[k]`` to
 ``scan_out[k]``. The chains are stitched in placement order after global
 placement. Each takes one column of the die, chain 0 the westernmost, and
 starts and ends near the south edge where its pins are. In the release
-run they held 1,160 or 1,161 flops each (9,285 in all), and the shift simulation on
+run they held 1,084 or 1,085 flops each (8,673 in all), and the shift simulation on
 the final database passed all eight. The order of every chain is written to
 ``build/flow/reports/ihp-sg13g2/hamal_cht/base/scan_chains.txt``, and the
 netlist view contains the stitched chains.
@@ -358,7 +359,7 @@ Open items and limits
 ---------------------
 
 The open sign-off items stand in ``signoff/pending``, which is empty. The
-release run of 3fa8b6a passed every sign-off group, and every own check
+release run of bec40ea passed every sign-off group, and every own check
 passed with it (clock latency and skew, divider loop, views, scan shift,
 four-state reset, floorplan). Its ``rebuilt`` check held the committed
 views equal to the ones it built.
@@ -376,9 +377,8 @@ The views and the sign-off have these limits as well.
 - The DRC covers the kit's main rules. The extra rules (fill, latch-up and
   others) are not run on this block, since they run flat on one thread for
   over 3.5 h. The chip's own DRC should run them on the merged GDS.
-- Clock skew at slow is 0.566 ns against 0.6 ns. The latest registers sit
-  in the west band between the stacked SRAMs, the earliest behind the
-  u_traj clock gates.
+- The models' clock-to-output arcs carry no on-chip variation, so the top
+  must derate the block's cell delays (Views).
 - The models and the sign-off read the kit's standard-cell Liberty
   (revision 0.1.4). The flow platform carries an older copy (0.1.3) whose
   logic cells are about 3% faster. A top that is timed with the older copy
@@ -396,7 +396,7 @@ database in ``build/flow``.
 
 .. Generated by make pin-table from 6_final.odb. Edit the script, not the tables.
 
-The outline is 2449.920 x 1644.300 um with the core at (10.080, 11.340) to (2439.840, 1632.960). Coordinates are pin centres in um from the lower left corner of the outline, and every pin sits on the outline.
+The outline is 2310.720 x 1549.800 um with the core at (10.080, 11.340) to (2300.640, 1538.460). Coordinates are pin centres in um from the lower left corner of the outline, and every pin sits on the outline.
 A pin on Metal2 is 0.200 x 0.720 um.
 A pin on Metal3 is 0.720 x 0.200 um.
 
@@ -406,44 +406,44 @@ West edge, 38 pins
 ================ ========= ====== ======= ======
 Pin              Direction x (um) y (um)  Layer
 ================ ========= ====== ======= ======
-s_axis_tdata[31] input     0.360  829.500 Metal3
-s_axis_tdata[30] input     0.360  830.340 Metal3
-s_axis_tdata[29] input     0.360  831.180 Metal3
-s_axis_tdata[28] input     0.360  832.020 Metal3
-s_axis_tdata[27] input     0.360  832.860 Metal3
-s_axis_tdata[26] input     0.360  833.700 Metal3
-s_axis_tdata[15] input     0.360  834.540 Metal3
-s_axis_tdata[14] input     0.360  835.380 Metal3
-s_axis_tdata[13] input     0.360  836.220 Metal3
-s_axis_tdata[12] input     0.360  837.060 Metal3
-s_axis_tdata[11] input     0.360  837.900 Metal3
-s_axis_tdata[10] input     0.360  838.740 Metal3
-clk              input     0.360  839.580 Metal3
-rst_n            input     0.360  840.420 Metal3
-s_axis_tdata[21] input     0.360  841.260 Metal3
-s_axis_tuser[0]  input     0.360  842.100 Metal3
-s_axis_tdata[20] input     0.360  842.940 Metal3
-s_axis_tdata[17] input     0.360  843.780 Metal3
-s_axis_tuser[1]  input     0.360  844.620 Metal3
-s_axis_tdata[8]  input     0.360  845.460 Metal3
-s_axis_tdata[5]  input     0.360  846.300 Metal3
-s_axis_tdata[2]  input     0.360  847.140 Metal3
-s_axis_tdata[23] input     0.360  847.980 Metal3
-s_axis_tdata[25] input     0.360  848.820 Metal3
-s_axis_tdata[18] input     0.360  849.660 Metal3
-s_axis_tdata[0]  input     0.360  850.500 Metal3
-s_axis_tdata[4]  input     0.360  851.340 Metal3
-s_axis_tready    output    0.360  852.180 Metal3
-s_axis_tdata[1]  input     0.360  853.020 Metal3
-s_axis_tdata[6]  input     0.360  853.860 Metal3
-s_axis_tdata[19] input     0.360  854.700 Metal3
-s_axis_tdata[22] input     0.360  855.540 Metal3
-s_axis_tdata[24] input     0.360  856.380 Metal3
-s_axis_tdata[9]  input     0.360  857.220 Metal3
-s_axis_tdata[7]  input     0.360  858.060 Metal3
-s_axis_tvalid    input     0.360  858.900 Metal3
-s_axis_tdata[3]  input     0.360  859.740 Metal3
-s_axis_tdata[16] input     0.360  860.580 Metal3
+s_axis_tdata[15] input     0.360  734.580 Metal3
+s_axis_tdata[13] input     0.360  735.420 Metal3
+s_axis_tdata[11] input     0.360  736.260 Metal3
+clk              input     0.360  737.100 Metal3
+s_axis_tuser[0]  input     0.360  737.940 Metal3
+s_axis_tready    output    0.360  738.780 Metal3
+s_axis_tdata[31] input     0.360  739.620 Metal3
+s_axis_tdata[30] input     0.360  740.460 Metal3
+s_axis_tdata[29] input     0.360  741.300 Metal3
+s_axis_tdata[28] input     0.360  742.140 Metal3
+s_axis_tdata[27] input     0.360  742.980 Metal3
+s_axis_tdata[26] input     0.360  743.820 Metal3
+s_axis_tdata[14] input     0.360  744.660 Metal3
+s_axis_tdata[12] input     0.360  745.500 Metal3
+s_axis_tdata[10] input     0.360  746.340 Metal3
+rst_n            input     0.360  747.180 Metal3
+s_axis_tdata[21] input     0.360  748.020 Metal3
+s_axis_tdata[22] input     0.360  748.860 Metal3
+s_axis_tdata[19] input     0.360  749.700 Metal3
+s_axis_tdata[0]  input     0.360  750.540 Metal3
+s_axis_tdata[8]  input     0.360  751.380 Metal3
+s_axis_tdata[5]  input     0.360  752.220 Metal3
+s_axis_tdata[2]  input     0.360  753.060 Metal3
+s_axis_tdata[23] input     0.360  753.900 Metal3
+s_axis_tdata[20] input     0.360  754.740 Metal3
+s_axis_tdata[18] input     0.360  755.580 Metal3
+s_axis_tdata[3]  input     0.360  756.420 Metal3
+s_axis_tuser[1]  input     0.360  757.260 Metal3
+s_axis_tdata[25] input     0.360  758.100 Metal3
+s_axis_tdata[6]  input     0.360  758.940 Metal3
+s_axis_tdata[4]  input     0.360  759.780 Metal3
+s_axis_tvalid    input     0.360  760.620 Metal3
+s_axis_tdata[24] input     0.360  761.460 Metal3
+s_axis_tdata[1]  input     0.360  762.300 Metal3
+s_axis_tdata[7]  input     0.360  763.140 Metal3
+s_axis_tdata[9]  input     0.360  763.980 Metal3
+s_axis_tdata[17] input     0.360  764.820 Metal3
+s_axis_tdata[16] input     0.360  765.660 Metal3
 ================ ========= ====== ======= ======
 
 South edge, 240 pins
@@ -463,235 +463,235 @@ scan_in[5]     input     9.120    0.360  Metal2
 scan_in[6]     input     10.080   0.360  Metal2
 scan_en        input     11.040   0.360  Metal2
 scan_in[7]     input     12.000   0.360  Metal2
-scan_out[5]    output    141.600  0.360  Metal2
-scan_out[4]    output    142.560  0.360  Metal2
-scan_out[2]    output    143.520  0.360  Metal2
-scan_out[1]    output    144.480  0.360  Metal2
-scan_out[3]    output    145.440  0.360  Metal2
-scan_out[7]    output    146.400  0.360  Metal2
-scan_out[6]    output    147.360  0.360  Metal2
-scan_out[0]    output    148.320  0.360  Metal2
-bist_addr[7]   input     684.000  0.360  Metal2
-bist_addr[5]   input     703.200  0.360  Metal2
-bist_addr[3]   input     725.280  0.360  Metal2
-bist_addr[1]   input     736.800  0.360  Metal2
-bist_addr[4]   input     752.160  0.360  Metal2
-bist_addr[6]   input     781.920  0.360  Metal2
-bist_addr[8]   input     785.760  0.360  Metal2
-bist_addr[2]   input     790.560  0.360  Metal2
-bist_addr[0]   input     803.040  0.360  Metal2
-bist_din[62]   input     804.960  0.360  Metal2
-bist_din[63]   input     814.560  0.360  Metal2
-bist_din[58]   input     829.920  0.360  Metal2
-bist_din[57]   input     860.640  0.360  Metal2
-bist_din[55]   input     883.680  0.360  Metal2
-apb_pwdata[30] input     1030.560 0.360  Metal2
-apb_pwdata[29] input     1032.480 0.360  Metal2
-apb_pwdata[18] input     1034.400 0.360  Metal2
-apb_pwdata[28] input     1035.360 0.360  Metal2
-apb_pwdata[26] input     1036.320 0.360  Metal2
-apb_pwdata[24] input     1037.280 0.360  Metal2
-apb_pwdata[21] input     1038.240 0.360  Metal2
-apb_pwdata[9]  input     1043.040 0.360  Metal2
-apb_pwdata[15] input     1044.000 0.360  Metal2
-apb_pwdata[25] input     1049.760 0.360  Metal2
-apb_pwdata[23] input     1052.640 0.360  Metal2
-apb_prdata[28] output    1053.600 0.360  Metal2
-apb_prdata[29] output    1058.400 0.360  Metal2
-apb_pwdata[14] input     1065.120 0.360  Metal2
-apb_prdata[18] output    1067.040 0.360  Metal2
-apb_prdata[25] output    1068.000 0.360  Metal2
-apb_prdata[15] output    1068.960 0.360  Metal2
-apb_pwdata[27] input     1070.880 0.360  Metal2
-apb_prdata[24] output    1071.840 0.360  Metal2
-apb_prdata[9]  output    1073.760 0.360  Metal2
-apb_pwdata[7]  input     1077.600 0.360  Metal2
-bist_din[60]   input     1078.560 0.360  Metal2
-apb_prdata[26] output    1084.320 0.360  Metal2
-apb_prdata[30] output    1085.280 0.360  Metal2
-apb_prdata[14] output    1094.880 0.360  Metal2
-apb_pwdata[22] input     1095.840 0.360  Metal2
-apb_prdata[7]  output    1096.800 0.360  Metal2
-apb_pwdata[8]  input     1098.720 0.360  Metal2
-bist_din[56]   input     1099.680 0.360  Metal2
-apb_prdata[27] output    1100.640 0.360  Metal2
-apb_prdata[21] output    1101.600 0.360  Metal2
-bist_sel[1]    input     1106.400 0.360  Metal2
-bist_sel[0]    input     1107.360 0.360  Metal2
-bist_sel[2]    input     1109.280 0.360  Metal2
-apb_pwdata[17] input     1111.200 0.360  Metal2
-apb_prdata[22] output    1112.160 0.360  Metal2
-apb_pwdata[6]  input     1113.120 0.360  Metal2
-apb_pwdata[20] input     1116.000 0.360  Metal2
-apb_pwdata[13] input     1120.800 0.360  Metal2
-apb_prdata[23] output    1123.680 0.360  Metal2
-apb_pwdata[10] input     1130.400 0.360  Metal2
-apb_prdata[8]  output    1131.360 0.360  Metal2
-apb_pwdata[11] input     1134.240 0.360  Metal2
-apb_prdata[17] output    1135.200 0.360  Metal2
-apb_pwdata[16] input     1137.120 0.360  Metal2
-apb_prdata[11] output    1140.960 0.360  Metal2
-apb_prdata[20] output    1141.920 0.360  Metal2
-apb_prdata[10] output    1146.720 0.360  Metal2
-preset_n       input     1151.520 0.360  Metal2
-apb_pwdata[12] input     1155.360 0.360  Metal2
-apb_prdata[13] output    1163.040 0.360  Metal2
-apb_pwdata[4]  input     1166.880 0.360  Metal2
-apb_prdata[12] output    1167.840 0.360  Metal2
-apb_prdata[6]  output    1171.680 0.360  Metal2
-apb_psel       input     1180.320 0.360  Metal2
-apb_penable    input     1182.240 0.360  Metal2
-apb_pwdata[19] input     1183.200 0.360  Metal2
-apb_pready     output    1184.160 0.360  Metal2
-apb_prdata[16] output    1186.080 0.360  Metal2
-apb_pwrite     input     1188.960 0.360  Metal2
-apb_paddr[6]   input     1198.560 0.360  Metal2
-apb_paddr[7]   input     1199.520 0.360  Metal2
-apb_paddr[5]   input     1203.360 0.360  Metal2
-apb_paddr[4]   input     1204.320 0.360  Metal2
-apb_prdata[4]  output    1205.280 0.360  Metal2
-apb_prdata[19] output    1206.240 0.360  Metal2
-apb_paddr[2]   input     1208.160 0.360  Metal2
-apb_paddr[3]   input     1209.120 0.360  Metal2
-apb_pslverr    output    1211.040 0.360  Metal2
-apb_pwdata[2]  input     1224.480 0.360  Metal2
-apb_pwdata[0]  input     1226.400 0.360  Metal2
-apb_prdata[2]  output    1227.360 0.360  Metal2
-apb_pwdata[3]  input     1228.320 0.360  Metal2
-apb_prdata[3]  output    1229.280 0.360  Metal2
-apb_pwdata[1]  input     1230.240 0.360  Metal2
-apb_pwdata[5]  input     1231.200 0.360  Metal2
-apb_prdata[5]  output    1232.160 0.360  Metal2
-apb_pwdata[31] input     1237.920 0.360  Metal2
-apb_prdata[31] output    1238.880 0.360  Metal2
-apb_prdata[0]  output    1239.840 0.360  Metal2
-apb_prdata[1]  output    1240.800 0.360  Metal2
-test_mode      input     1264.800 0.360  Metal2
-pclk           input     1265.760 0.360  Metal2
-bist_dout[7]   output    1300.320 0.360  Metal2
-bist_dout[9]   output    1303.200 0.360  Metal2
-bist_en        input     1321.440 0.360  Metal2
-bist_wen       input     1322.400 0.360  Metal2
-bist_ren       input     1323.360 0.360  Metal2
-bist_dout[61]  output    1324.320 0.360  Metal2
-bist_dout[59]  output    1346.400 0.360  Metal2
-bist_dout[8]   output    1349.280 0.360  Metal2
-bist_dout[38]  output    1365.600 0.360  Metal2
-bist_dout[60]  output    1380.000 0.360  Metal2
-bist_dout[15]  output    1385.760 0.360  Metal2
-bist_dout[12]  output    1391.520 0.360  Metal2
-bist_dout[28]  output    1393.440 0.360  Metal2
-bist_dout[37]  output    1394.400 0.360  Metal2
-bist_dout[54]  output    1395.360 0.360  Metal2
-bist_dout[35]  output    1396.320 0.360  Metal2
-bist_dout[58]  output    1397.280 0.360  Metal2
-bist_din[26]   input     1402.080 0.360  Metal2
-bist_dout[18]  output    1403.040 0.360  Metal2
-bist_dout[34]  output    1406.880 0.360  Metal2
-bist_dout[10]  output    1407.840 0.360  Metal2
-bist_dout[19]  output    1408.800 0.360  Metal2
-bist_dout[39]  output    1409.760 0.360  Metal2
-bist_dout[14]  output    1411.680 0.360  Metal2
-bist_dout[57]  output    1412.640 0.360  Metal2
-bist_dout[48]  output    1414.560 0.360  Metal2
-bist_din[21]   input     1415.520 0.360  Metal2
-bist_din[28]   input     1418.400 0.360  Metal2
-bist_dout[30]  output    1421.280 0.360  Metal2
-bist_dout[29]  output    1422.240 0.360  Metal2
-bist_dout[32]  output    1424.160 0.360  Metal2
-bist_din[3]    input     1425.120 0.360  Metal2
-bist_dout[55]  output    1426.080 0.360  Metal2
-bist_dout[47]  output    1427.040 0.360  Metal2
-bist_dout[56]  output    1428.000 0.360  Metal2
-bist_dout[0]   output    1439.520 0.360  Metal2
-bist_dout[16]  output    1440.480 0.360  Metal2
-bist_dout[17]  output    1441.440 0.360  Metal2
-bist_din[6]    input     1444.320 0.360  Metal2
-bist_din[24]   input     1445.280 0.360  Metal2
-bist_dout[49]  output    1449.120 0.360  Metal2
-bist_din[8]    input     1452.960 0.360  Metal2
-bist_dout[27]  output    1453.920 0.360  Metal2
-bist_dout[5]   output    1459.680 0.360  Metal2
-bist_dout[23]  output    1462.560 0.360  Metal2
-bist_din[36]   input     1464.480 0.360  Metal2
-bist_dout[31]  output    1473.120 0.360  Metal2
-bist_dout[26]  output    1475.040 0.360  Metal2
-bist_dout[40]  output    1476.000 0.360  Metal2
-bist_dout[11]  output    1476.960 0.360  Metal2
-bist_dout[1]   output    1477.920 0.360  Metal2
-bist_dout[36]  output    1489.440 0.360  Metal2
-bist_dout[2]   output    1490.400 0.360  Metal2
-bist_dout[46]  output    1491.360 0.360  Metal2
-bist_dout[21]  output    1492.320 0.360  Metal2
-bist_din[42]   input     1494.240 0.360  Metal2
-bist_dout[45]  output    1497.120 0.360  Metal2
-bist_din[15]   input     1498.080 0.360  Metal2
-bist_din[61]   input     1500.000 0.360  Metal2
-bist_dout[33]  output    1501.920 0.360  Metal2
-bist_dout[51]  output    1502.880 0.360  Metal2
-bist_din[49]   input     1503.840 0.360  Metal2
-bist_dout[6]   output    1504.800 0.360  Metal2
-bist_din[14]   input     1510.560 0.360  Metal2
-bist_dout[24]  output    1511.520 0.360  Metal2
-bist_dout[20]  output    1518.240 0.360  Metal2
-bist_din[10]   input     1522.080 0.360  Metal2
-bist_dout[53]  output    1524.000 0.360  Metal2
-bist_dout[43]  output    1524.960 0.360  Metal2
-bist_din[52]   input     1525.920 0.360  Metal2
-bist_din[12]   input     1526.880 0.360  Metal2
-bist_din[30]   input     1527.840 0.360  Metal2
-bist_din[29]   input     1528.800 0.360  Metal2
-bist_din[17]   input     1529.760 0.360  Metal2
-bist_din[5]    input     1530.720 0.360  Metal2
-bist_din[0]    input     1531.680 0.360  Metal2
-bist_dout[44]  output    1532.640 0.360  Metal2
-bist_dout[41]  output    1533.600 0.360  Metal2
-bist_dout[52]  output    1534.560 0.360  Metal2
-bist_din[2]    input     1535.520 0.360  Metal2
-bist_dout[13]  output    1538.400 0.360  Metal2
-bist_din[9]    input     1540.320 0.360  Metal2
-bist_din[43]   input     1541.280 0.360  Metal2
-bist_din[27]   input     1542.240 0.360  Metal2
-bist_din[11]   input     1543.200 0.360  Metal2
-bist_dout[4]   output    1544.160 0.360  Metal2
-bist_dout[3]   output    1545.120 0.360  Metal2
-bist_din[16]   input     1546.080 0.360  Metal2
-bist_din[7]    input     1548.960 0.360  Metal2
-bist_din[51]   input     1552.800 0.360  Metal2
-bist_dout[22]  output    1554.720 0.360  Metal2
-bist_dout[25]  output    1556.640 0.360  Metal2
-bist_din[50]   input     1557.600 0.360  Metal2
-bist_dout[42]  output    1558.560 0.360  Metal2
-bist_din[23]   input     1562.400 0.360  Metal2
-bist_din[48]   input     1564.320 0.360  Metal2
-bist_dout[50]  output    1565.280 0.360  Metal2
-bist_dout[63]  output    1566.240 0.360  Metal2
-bist_dout[62]  output    1567.200 0.360  Metal2
-bist_din[37]   input     1574.880 0.360  Metal2
-bist_din[44]   input     1575.840 0.360  Metal2
-bist_din[25]   input     1577.760 0.360  Metal2
-bist_din[59]   input     1579.680 0.360  Metal2
-bist_din[47]   input     1592.160 0.360  Metal2
-bist_din[54]   input     1593.120 0.360  Metal2
-bist_din[40]   input     1594.080 0.360  Metal2
-bist_din[38]   input     1596.960 0.360  Metal2
-bist_din[20]   input     1597.920 0.360  Metal2
-bist_din[39]   input     1606.560 0.360  Metal2
-bist_din[46]   input     1616.160 0.360  Metal2
-bist_din[1]    input     1617.120 0.360  Metal2
-bist_din[18]   input     1621.920 0.360  Metal2
-bist_din[4]    input     1622.880 0.360  Metal2
-bist_din[31]   input     1627.680 0.360  Metal2
-bist_din[33]   input     1628.640 0.360  Metal2
-bist_din[34]   input     1629.600 0.360  Metal2
-bist_din[19]   input     1630.560 0.360  Metal2
-bist_din[53]   input     1639.200 0.360  Metal2
-bist_din[32]   input     1663.200 0.360  Metal2
-bist_din[13]   input     1716.000 0.360  Metal2
-bist_din[45]   input     1726.560 0.360  Metal2
-bist_din[35]   input     1803.360 0.360  Metal2
-bist_din[22]   input     1863.840 0.360  Metal2
-bist_din[41]   input     1905.120 0.360  Metal2
+scan_out[0]    output    31.200   0.360  Metal2
+scan_out[4]    output    32.160   0.360  Metal2
+scan_out[3]    output    33.120   0.360  Metal2
+scan_out[7]    output    34.080   0.360  Metal2
+scan_out[1]    output    35.040   0.360  Metal2
+scan_out[5]    output    36.000   0.360  Metal2
+scan_out[2]    output    36.960   0.360  Metal2
+scan_out[6]    output    37.920   0.360  Metal2
+preset_n       input     516.960  0.360  Metal2
+test_mode      input     526.560  0.360  Metal2
+pclk           input     528.480  0.360  Metal2
+apb_pwdata[10] input     550.560  0.360  Metal2
+apb_pwdata[8]  input     551.520  0.360  Metal2
+apb_prdata[10] output    555.360  0.360  Metal2
+apb_prdata[8]  output    560.160  0.360  Metal2
+apb_pwdata[9]  input     563.040  0.360  Metal2
+apb_pwdata[13] input     564.000  0.360  Metal2
+apb_prdata[25] output    569.760  0.360  Metal2
+apb_prdata[9]  output    572.640  0.360  Metal2
+apb_pwdata[12] input     575.520  0.360  Metal2
+apb_prdata[24] output    585.120  0.360  Metal2
+apb_prdata[13] output    588.000  0.360  Metal2
+apb_pwdata[7]  input     599.520  0.360  Metal2
+apb_pwdata[19] input     600.480  0.360  Metal2
+apb_prdata[19] output    601.440  0.360  Metal2
+apb_prdata[12] output    602.400  0.360  Metal2
+bist_din[9]    input     605.280  0.360  Metal2
+apb_pwdata[15] input     606.240  0.360  Metal2
+apb_pwdata[11] input     615.840  0.360  Metal2
+apb_pwdata[6]  input     625.440  0.360  Metal2
+apb_prdata[7]  output    627.360  0.360  Metal2
+apb_prdata[11] output    628.320  0.360  Metal2
+apb_prdata[26] output    629.280  0.360  Metal2
+apb_prdata[27] output    630.240  0.360  Metal2
+apb_pwdata[26] input     633.120  0.360  Metal2
+apb_pwdata[5]  input     634.080  0.360  Metal2
+bist_din[8]    input     635.040  0.360  Metal2
+apb_prdata[30] output    636.000  0.360  Metal2
+apb_pwdata[27] input     636.960  0.360  Metal2
+apb_prdata[15] output    637.920  0.360  Metal2
+apb_pwdata[14] input     639.840  0.360  Metal2
+apb_prdata[14] output    640.800  0.360  Metal2
+apb_psel       input     642.720  0.360  Metal2
+apb_penable    input     643.680  0.360  Metal2
+apb_pwdata[4]  input     644.640  0.360  Metal2
+apb_pready     output    645.600  0.360  Metal2
+apb_pwdata[30] input     646.560  0.360  Metal2
+apb_pwdata[29] input     648.480  0.360  Metal2
+apb_prdata[6]  output    650.400  0.360  Metal2
+apb_pwdata[16] input     651.360  0.360  Metal2
+apb_pwrite     input     653.280  0.360  Metal2
+apb_prdata[5]  output    659.040  0.360  Metal2
+apb_paddr[6]   input     661.920  0.360  Metal2
+apb_pslverr    output    662.880  0.360  Metal2
+apb_paddr[7]   input     663.840  0.360  Metal2
+apb_paddr[5]   input     664.800  0.360  Metal2
+apb_prdata[29] output    665.760  0.360  Metal2
+apb_prdata[16] output    666.720  0.360  Metal2
+apb_paddr[4]   input     667.680  0.360  Metal2
+apb_paddr[2]   input     669.600  0.360  Metal2
+apb_paddr[3]   input     670.560  0.360  Metal2
+apb_pwdata[18] input     674.400  0.360  Metal2
+apb_prdata[18] output    675.360  0.360  Metal2
+apb_prdata[4]  output    676.320  0.360  Metal2
+apb_prdata[22] output    677.280  0.360  Metal2
+apb_prdata[28] output    679.200  0.360  Metal2
+apb_pwdata[24] input     681.120  0.360  Metal2
+apb_pwdata[2]  input     684.000  0.360  Metal2
+apb_pwdata[0]  input     684.960  0.360  Metal2
+apb_pwdata[1]  input     687.840  0.360  Metal2
+apb_pwdata[3]  input     688.800  0.360  Metal2
+apb_prdata[2]  output    689.760  0.360  Metal2
+apb_prdata[31] output    690.720  0.360  Metal2
+apb_pwdata[31] input     691.680  0.360  Metal2
+apb_pwdata[22] input     692.640  0.360  Metal2
+apb_prdata[0]  output    696.480  0.360  Metal2
+apb_pwdata[28] input     697.440  0.360  Metal2
+apb_prdata[21] output    702.240  0.360  Metal2
+apb_pwdata[21] input     704.160  0.360  Metal2
+apb_prdata[3]  output    707.040  0.360  Metal2
+apb_prdata[1]  output    715.680  0.360  Metal2
+apb_prdata[20] output    719.520  0.360  Metal2
+apb_prdata[23] output    720.480  0.360  Metal2
+apb_prdata[17] output    722.400  0.360  Metal2
+apb_pwdata[17] input     723.360  0.360  Metal2
+bist_addr[7]   input     727.200  0.360  Metal2
+apb_pwdata[25] input     729.120  0.360  Metal2
+bist_addr[5]   input     734.880  0.360  Metal2
+apb_pwdata[20] input     735.840  0.360  Metal2
+bist_addr[6]   input     740.640  0.360  Metal2
+bist_addr[2]   input     741.600  0.360  Metal2
+bist_din[49]   input     750.240  0.360  Metal2
+apb_pwdata[23] input     751.200  0.360  Metal2
+bist_addr[4]   input     759.840  0.360  Metal2
+bist_addr[3]   input     782.880  0.360  Metal2
+bist_addr[1]   input     787.680  0.360  Metal2
+bist_din[18]   input     805.920  0.360  Metal2
+bist_din[63]   input     806.880  0.360  Metal2
+bist_din[1]    input     807.840  0.360  Metal2
+bist_din[61]   input     808.800  0.360  Metal2
+bist_din[62]   input     809.760  0.360  Metal2
+bist_din[52]   input     810.720  0.360  Metal2
+bist_din[60]   input     822.240  0.360  Metal2
+bist_addr[8]   input     823.200  0.360  Metal2
+bist_din[51]   input     829.920  0.360  Metal2
+bist_din[50]   input     833.760  0.360  Metal2
+bist_din[56]   input     838.560  0.360  Metal2
+bist_addr[0]   input     841.440  0.360  Metal2
+bist_din[10]   input     842.400  0.360  Metal2
+bist_din[17]   input     843.360  0.360  Metal2
+bist_din[58]   input     845.280  0.360  Metal2
+bist_din[57]   input     855.840  0.360  Metal2
+bist_din[54]   input     859.680  0.360  Metal2
+bist_din[48]   input     861.600  0.360  Metal2
+bist_din[55]   input     872.160  0.360  Metal2
+bist_din[53]   input     906.720  0.360  Metal2
+bist_din[4]    input     914.400  0.360  Metal2
+bist_din[59]   input     918.240  0.360  Metal2
+bist_din[5]    input     930.720  0.360  Metal2
+bist_sel[1]    input     953.760  0.360  Metal2
+bist_sel[0]    input     954.720  0.360  Metal2
+bist_sel[2]    input     955.680  0.360  Metal2
+bist_din[3]    input     976.800  0.360  Metal2
+bist_wen       input     988.320  0.360  Metal2
+bist_ren       input     989.280  0.360  Metal2
+bist_en        input     992.160  0.360  Metal2
+bist_din[30]   input     1003.680 0.360  Metal2
+bist_din[15]   input     1005.600 0.360  Metal2
+bist_din[7]    input     1008.480 0.360  Metal2
+bist_din[0]    input     1015.200 0.360  Metal2
+bist_din[42]   input     1072.800 0.360  Metal2
+bist_dout[27]  output    1077.600 0.360  Metal2
+bist_dout[28]  output    1079.520 0.360  Metal2
+bist_din[11]   input     1085.280 0.360  Metal2
+bist_dout[7]   output    1087.200 0.360  Metal2
+bist_dout[38]  output    1092.000 0.360  Metal2
+bist_din[13]   input     1094.880 0.360  Metal2
+bist_dout[39]  output    1098.720 0.360  Metal2
+bist_dout[48]  output    1099.680 0.360  Metal2
+bist_dout[59]  output    1100.640 0.360  Metal2
+bist_dout[49]  output    1106.400 0.360  Metal2
+bist_dout[5]   output    1113.120 0.360  Metal2
+bist_din[6]    input     1115.040 0.360  Metal2
+bist_din[2]    input     1116.960 0.360  Metal2
+bist_dout[58]  output    1118.880 0.360  Metal2
+bist_dout[17]  output    1129.440 0.360  Metal2
+bist_din[22]   input     1135.200 0.360  Metal2
+bist_dout[57]  output    1139.040 0.360  Metal2
+bist_din[12]   input     1146.720 0.360  Metal2
+bist_dout[37]  output    1150.560 0.360  Metal2
+bist_din[16]   input     1153.440 0.360  Metal2
+bist_dout[6]   output    1154.400 0.360  Metal2
+bist_dout[47]  output    1161.120 0.360  Metal2
+bist_dout[26]  output    1164.000 0.360  Metal2
+bist_din[23]   input     1172.640 0.360  Metal2
+bist_din[43]   input     1178.400 0.360  Metal2
+bist_dout[25]  output    1179.360 0.360  Metal2
+bist_dout[43]  output    1198.560 0.360  Metal2
+bist_din[26]   input     1201.440 0.360  Metal2
+bist_dout[15]  output    1204.320 0.360  Metal2
+bist_dout[1]   output    1205.280 0.360  Metal2
+bist_dout[45]  output    1214.880 0.360  Metal2
+bist_din[21]   input     1220.640 0.360  Metal2
+bist_dout[33]  output    1230.240 0.360  Metal2
+bist_din[35]   input     1233.120 0.360  Metal2
+bist_dout[46]  output    1239.840 0.360  Metal2
+bist_dout[11]  output    1241.760 0.360  Metal2
+bist_din[31]   input     1261.920 0.360  Metal2
+bist_dout[29]  output    1262.880 0.360  Metal2
+bist_dout[0]   output    1266.720 0.360  Metal2
+bist_din[46]   input     1269.600 0.360  Metal2
+bist_din[47]   input     1274.400 0.360  Metal2
+bist_dout[32]  output    1283.040 0.360  Metal2
+bist_dout[8]   output    1288.800 0.360  Metal2
+bist_dout[13]  output    1294.560 0.360  Metal2
+bist_dout[23]  output    1295.520 0.360  Metal2
+bist_dout[24]  output    1298.400 0.360  Metal2
+bist_dout[41]  output    1312.800 0.360  Metal2
+bist_dout[56]  output    1313.760 0.360  Metal2
+bist_dout[9]   output    1314.720 0.360  Metal2
+bist_dout[40]  output    1328.160 0.360  Metal2
+bist_dout[44]  output    1330.080 0.360  Metal2
+bist_dout[55]  output    1341.600 0.360  Metal2
+bist_din[41]   input     1350.240 0.360  Metal2
+bist_dout[20]  output    1386.720 0.360  Metal2
+bist_dout[12]  output    1388.640 0.360  Metal2
+bist_dout[52]  output    1395.360 0.360  Metal2
+bist_dout[60]  output    1401.120 0.360  Metal2
+bist_din[40]   input     1405.920 0.360  Metal2
+bist_dout[61]  output    1411.680 0.360  Metal2
+bist_dout[19]  output    1413.600 0.360  Metal2
+bist_dout[35]  output    1424.160 0.360  Metal2
+bist_dout[51]  output    1427.040 0.360  Metal2
+bist_dout[36]  output    1430.880 0.360  Metal2
+bist_din[34]   input     1433.760 0.360  Metal2
+bist_dout[31]  output    1438.560 0.360  Metal2
+bist_dout[3]   output    1442.400 0.360  Metal2
+bist_dout[4]   output    1443.360 0.360  Metal2
+bist_dout[2]   output    1447.200 0.360  Metal2
+bist_dout[18]  output    1450.080 0.360  Metal2
+bist_din[20]   input     1454.880 0.360  Metal2
+bist_dout[30]  output    1457.760 0.360  Metal2
+bist_din[27]   input     1460.640 0.360  Metal2
+bist_din[28]   input     1461.600 0.360  Metal2
+bist_dout[50]  output    1462.560 0.360  Metal2
+bist_dout[10]  output    1463.520 0.360  Metal2
+bist_dout[16]  output    1464.480 0.360  Metal2
+bist_dout[42]  output    1465.440 0.360  Metal2
+bist_dout[53]  output    1466.400 0.360  Metal2
+bist_dout[14]  output    1470.240 0.360  Metal2
+bist_dout[62]  output    1471.200 0.360  Metal2
+bist_din[19]   input     1474.080 0.360  Metal2
+bist_dout[22]  output    1477.920 0.360  Metal2
+bist_dout[54]  output    1478.880 0.360  Metal2
+bist_dout[21]  output    1479.840 0.360  Metal2
+bist_din[29]   input     1480.800 0.360  Metal2
+bist_dout[34]  output    1481.760 0.360  Metal2
+bist_dout[63]  output    1482.720 0.360  Metal2
+bist_din[33]   input     1484.640 0.360  Metal2
+bist_din[14]   input     1490.400 0.360  Metal2
+bist_din[25]   input     1493.280 0.360  Metal2
+bist_din[39]   input     1503.840 0.360  Metal2
+bist_din[24]   input     1505.760 0.360  Metal2
+bist_din[37]   input     1514.400 0.360  Metal2
+bist_din[36]   input     1673.760 0.360  Metal2
+bist_din[32]   input     1759.200 0.360  Metal2
+bist_din[38]   input     1774.560 0.360  Metal2
+bist_din[44]   input     1860.960 0.360  Metal2
+bist_din[45]   input     1872.480 0.360  Metal2
 ============== ========= ======== ====== ======
 
 East edge, 67 pins
@@ -700,73 +700,73 @@ East edge, 67 pins
 ================ ========= ======== ======= ======
 Pin              Direction x (um)   y (um)  Layer
 ================ ========= ======== ======= ======
-m_axis_tdata[50] output    2449.560 394.380 Metal3
-m_axis_tdata[52] output    2449.560 395.220 Metal3
-m_axis_tdata[36] output    2449.560 396.060 Metal3
-m_axis_tdata[53] output    2449.560 397.740 Metal3
-m_axis_tdata[42] output    2449.560 402.780 Metal3
-m_axis_tdata[49] output    2449.560 406.140 Metal3
-m_axis_tdata[40] output    2449.560 411.180 Metal3
-m_axis_tdata[51] output    2449.560 412.020 Metal3
-m_axis_tdata[33] output    2449.560 412.860 Metal3
-m_axis_tdata[34] output    2449.560 414.540 Metal3
-m_axis_tdata[57] output    2449.560 419.580 Metal3
-m_axis_tdata[13] output    2449.560 423.780 Metal3
-m_axis_tdata[37] output    2449.560 424.620 Metal3
-m_axis_tdata[38] output    2449.560 425.460 Metal3
-m_axis_tdata[11] output    2449.560 426.300 Metal3
-m_axis_tdata[35] output    2449.560 427.140 Metal3
-m_axis_tdata[48] output    2449.560 427.980 Metal3
-m_axis_tdata[12] output    2449.560 428.820 Metal3
-m_axis_tdata[56] output    2449.560 431.340 Metal3
-m_axis_tdata[32] output    2449.560 433.860 Metal3
-m_axis_tdata[39] output    2449.560 438.060 Metal3
-m_axis_tdata[41] output    2449.560 438.900 Metal3
-m_axis_tdata[59] output    2449.560 443.940 Metal3
-m_axis_tdata[43] output    2449.560 448.140 Metal3
-m_axis_tdata[55] output    2449.560 448.980 Metal3
-m_axis_tdata[60] output    2449.560 449.820 Metal3
-m_axis_tdata[14] output    2449.560 450.660 Metal3
-m_axis_tdata[15] output    2449.560 453.180 Metal3
-m_axis_tdata[62] output    2449.560 454.860 Metal3
-m_axis_tdata[63] output    2449.560 457.380 Metal3
-m_axis_tdata[10] output    2449.560 459.060 Metal3
-m_axis_tdata[61] output    2449.560 463.260 Metal3
-m_axis_tdata[9]  output    2449.560 471.660 Metal3
-m_axis_tdata[54] output    2449.560 474.180 Metal3
-m_axis_tdata[25] output    2449.560 484.260 Metal3
-m_axis_tdata[27] output    2449.560 493.500 Metal3
-m_axis_tdata[31] output    2449.560 494.340 Metal3
-m_axis_tdata[58] output    2449.560 502.740 Metal3
-m_axis_tdata[28] output    2449.560 507.780 Metal3
-m_axis_tdata[29] output    2449.560 518.700 Metal3
-m_axis_tdata[30] output    2449.560 543.060 Metal3
-m_axis_tdata[26] output    2449.560 544.740 Metal3
-m_axis_tlast     output    2449.560 711.060 Metal3
-m_axis_tdata[46] output    2449.560 719.460 Metal3
-m_axis_tdata[45] output    2449.560 721.980 Metal3
-m_axis_tready    input     2449.560 724.500 Metal3
-m_axis_tvalid    output    2449.560 727.020 Metal3
-m_axis_tdata[47] output    2449.560 731.220 Metal3
-m_axis_tdata[44] output    2449.560 734.580 Metal3
-m_axis_tdata[0]  output    2449.560 846.300 Metal3
-m_axis_tdata[8]  output    2449.560 847.140 Metal3
-m_axis_tdata[7]  output    2449.560 847.980 Metal3
-m_axis_tdata[6]  output    2449.560 848.820 Metal3
-m_axis_tdata[5]  output    2449.560 849.660 Metal3
-m_axis_tdata[4]  output    2449.560 850.500 Metal3
-m_axis_tdata[3]  output    2449.560 851.340 Metal3
-m_axis_tdata[2]  output    2449.560 852.180 Metal3
-m_axis_tdata[24] output    2449.560 853.020 Metal3
-m_axis_tdata[23] output    2449.560 853.860 Metal3
-m_axis_tdata[22] output    2449.560 854.700 Metal3
-m_axis_tdata[21] output    2449.560 855.540 Metal3
-m_axis_tdata[20] output    2449.560 856.380 Metal3
-m_axis_tdata[1]  output    2449.560 857.220 Metal3
-m_axis_tdata[19] output    2449.560 858.060 Metal3
-m_axis_tdata[18] output    2449.560 858.900 Metal3
-m_axis_tdata[17] output    2449.560 859.740 Metal3
-m_axis_tdata[16] output    2449.560 860.580 Metal3
+m_axis_tdata[53] output    2310.360 262.500 Metal3
+m_axis_tdata[63] output    2310.360 263.340 Metal3
+m_axis_tdata[51] output    2310.360 269.220 Metal3
+m_axis_tdata[49] output    2310.360 272.580 Metal3
+m_axis_tdata[61] output    2310.360 277.620 Metal3
+m_axis_tdata[50] output    2310.360 279.300 Metal3
+m_axis_tdata[40] output    2310.360 283.500 Metal3
+m_axis_tdata[33] output    2310.360 285.180 Metal3
+m_axis_tdata[57] output    2310.360 286.020 Metal3
+m_axis_tdata[48] output    2310.360 289.380 Metal3
+m_axis_tdata[42] output    2310.360 290.220 Metal3
+m_axis_tdata[39] output    2310.360 291.060 Metal3
+m_axis_tdata[38] output    2310.360 299.460 Metal3
+m_axis_tdata[41] output    2310.360 303.660 Metal3
+m_axis_tdata[37] output    2310.360 304.500 Metal3
+m_axis_tdata[32] output    2310.360 310.380 Metal3
+m_axis_tdata[58] output    2310.360 320.460 Metal3
+m_axis_tdata[35] output    2310.360 323.820 Metal3
+m_axis_tdata[36] output    2310.360 330.540 Metal3
+m_axis_tdata[60] output    2310.360 332.220 Metal3
+m_axis_tdata[43] output    2310.360 333.060 Metal3
+m_axis_tdata[55] output    2310.360 335.580 Metal3
+m_axis_tdata[34] output    2310.360 338.940 Metal3
+m_axis_tdata[25] output    2310.360 340.620 Metal3
+m_axis_tdata[26] output    2310.360 341.460 Metal3
+m_axis_tdata[31] output    2310.360 347.340 Metal3
+m_axis_tdata[13] output    2310.360 348.180 Metal3
+m_axis_tdata[12] output    2310.360 349.020 Metal3
+m_axis_tdata[9]  output    2310.360 349.860 Metal3
+m_axis_tdata[15] output    2310.360 354.060 Metal3
+m_axis_tdata[56] output    2310.360 354.900 Metal3
+m_axis_tdata[14] output    2310.360 359.100 Metal3
+m_axis_tdata[10] output    2310.360 359.940 Metal3
+m_axis_tdata[45] output    2310.360 360.780 Metal3
+m_axis_tdata[52] output    2310.360 361.620 Metal3
+m_axis_tdata[11] output    2310.360 364.140 Metal3
+m_axis_tdata[46] output    2310.360 364.980 Metal3
+m_axis_tdata[44] output    2310.360 368.340 Metal3
+m_axis_tdata[29] output    2310.360 370.860 Metal3
+m_axis_tdata[47] output    2310.360 375.900 Metal3
+m_axis_tdata[27] output    2310.360 377.580 Metal3
+m_axis_tdata[62] output    2310.360 384.300 Metal3
+m_axis_tdata[54] output    2310.360 389.340 Metal3
+m_axis_tdata[30] output    2310.360 391.020 Metal3
+m_axis_tdata[59] output    2310.360 401.100 Metal3
+m_axis_tdata[28] output    2310.360 406.980 Metal3
+m_axis_tready    input     2310.360 595.140 Metal3
+m_axis_tvalid    output    2310.360 595.980 Metal3
+m_axis_tlast     output    2310.360 600.180 Metal3
+m_axis_tdata[0]  output    2310.360 751.380 Metal3
+m_axis_tdata[8]  output    2310.360 752.220 Metal3
+m_axis_tdata[7]  output    2310.360 753.060 Metal3
+m_axis_tdata[6]  output    2310.360 753.900 Metal3
+m_axis_tdata[5]  output    2310.360 754.740 Metal3
+m_axis_tdata[4]  output    2310.360 755.580 Metal3
+m_axis_tdata[3]  output    2310.360 756.420 Metal3
+m_axis_tdata[2]  output    2310.360 757.260 Metal3
+m_axis_tdata[24] output    2310.360 758.100 Metal3
+m_axis_tdata[23] output    2310.360 758.940 Metal3
+m_axis_tdata[22] output    2310.360 759.780 Metal3
+m_axis_tdata[21] output    2310.360 760.620 Metal3
+m_axis_tdata[20] output    2310.360 761.460 Metal3
+m_axis_tdata[1]  output    2310.360 762.300 Metal3
+m_axis_tdata[19] output    2310.360 763.140 Metal3
+m_axis_tdata[18] output    2310.360 763.980 Metal3
+m_axis_tdata[17] output    2310.360 764.820 Metal3
+m_axis_tdata[16] output    2310.360 765.660 Metal3
 ================ ========= ======== ======= ======
 
 Supply straps
@@ -775,8 +775,8 @@ Supply straps
 === ========= ====== ========== ========== ============ =========== ==================
 Net Layer     Straps Width (um) Pitch (um) First x (um) Last x (um) y (um)
 === ========= ====== ========== ========== ============ =========== ==================
-VSS TopMetal1 32     2.200      75.600     23.680       2367.280    10.710 to 1633.180
-VDD TopMetal1 32     2.200      75.600     61.480       2405.080    11.120 to 1633.590
+VSS TopMetal1 31     2.200      75.600     23.680       2291.680    10.710 to 1539.090
+VDD TopMetal1 30     2.200      75.600     61.480       2253.880    11.120 to 1538.680
 === ========= ====== ========== ========== ============ =========== ==================
 
 .. pin table end
