@@ -175,6 +175,15 @@ signoff: final
 	$(MAKE) proofs || status=1; \
 	exit $$status
 
+# The kit's extra DRC rules on the final GDS
+# The sign-off leaves them out for a block of this size, as a release does. This runs the same
+# configuration with them on, drc alone, in its own folder.
+.PHONY: drc-extra
+drc-extra:
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/hamal_cht.toml > build/drc_extra.toml
+	grep -q '^extra_rules = true$$' build/drc_extra.toml
+	signoff run build/drc_extra.toml --only drc --out build/signoff/drc_extra -j 4
+
 # Divider loop on the sign-off run's slow extraction, with the func constraints
 DIVIDER_SDC ?= constraints/func.sdc
 .PHONY: divider-loop

@@ -84,8 +84,8 @@ C8   medium   Slow skew 0.625 ns: the u_ring3 SRAM clock is 0.15 ns later    The
 C9   medium   Slow skew 0.702 ns: the u_cir SRAM clock lands ahead of every  Branch buffers across a stack move to their loads, the SRAM    signoff6 (own clock check)
               register, and the ring band between the stacked SRAMs hangs    lead is 0.3 ns, and the repair round holds each SRAM clock
               on buffers south of the stacks (signoff5).                     inside the register window.
-C10  low      The kit's extra DRC rules run flat on one thread and two of    None. The sign-off runs the main rules only, as a release of   signoff6 (drc, main rules)
-              their parts had not finished after 3.5 h (signoff5).           over 10,000 cells does, and the extra rules stay unchecked.
+C10  low      The kit's extra DRC rules run flat on one thread and two of    The sign-off runs the main rules only, as a release of over    drcx20 (extra rules, no
+              their parts had not finished after 3.5 h (signoff5).           10,000 cells does. make drc-extra runs the extra rules apart.  marker)
 C11  medium   The sign-off read the flow platform's older standard-cell      The sign-off corners name the kit's Liberty files, which the   release 1.1 run (slack,
               Liberty (0.1.3), the flow, views and own checks the kit's      flow, the views and the own checks read.                       rebuilt)
               (0.1.4): setup +0.358 ns signed off against +0.156 ns on

@@ -374,9 +374,11 @@ The views and the sign-off have these limits as well.
   not the block's own metal on the port net, so a chip-level antenna check
   counts only the chip's wires against that gate area.
 - LVS treats the SRAMs as the kit's black boxes.
-- The DRC covers the kit's main rules. The extra rules (fill, latch-up and
-  others) are not run on this block, since they run flat on one thread for
-  over 3.5 h. The chip's own DRC should run them on the merged GDS.
+- The sign-off DRC covers the kit's main rules. The extra rules (latch-up
+  and others) ran apart on the release layout (``make drc-extra``, 862
+  rules in all) with no marker. The density rules were not run, since the
+  block carries no fill of its own, so the chip's fill and density check
+  must cover it.
 - The models' clock-to-output arcs carry no on-chip variation, so the top
   must derate the block's cell delays (Views).
 - The models and the sign-off read the kit's standard-cell Liberty

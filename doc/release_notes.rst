@@ -63,8 +63,10 @@ hamal_cht_fast.spef        sign-off SPEF                         9b76e86ad1b2ac4
 
 Known limits of 2.0:
 
-- The DRC covers the kit's main rules only, as at 1.1. A run of the extra
-  rules on route20's GDS had not ended after five hours.
+- The sign-off DRC covers the kit's main rules only, as at 1.1. After the
+  release, a run of the extra rules on route20's GDS, which equals the
+  release GDS apart from its dates, ended with no marker (run record
+  "Extra DRC rules on route20").
 - LVS treats the SRAMs as the kit's black boxes.
 - The Liberty models cover func only. Their clock-to-output arcs carry no
   on-chip variation, so the top must derate the block's cell delays by 5%

@@ -50,6 +50,7 @@ route20-base f43673c   signoff  -0.010     -0.010    -0.023    0        0      2
 route20a     2e7643f   grt      +0.092     0.00      +0.112    0        n/a    2,132,758      route_release2_second.rst (8 threads to the tree, stopped)
 route20      ef6a9c6   signoff  +0.153     0.000     +0.026    0        0      2,133,270      route_release2_second.rst (views bec40ea)
 release20    bec40ea   signoff  +0.153     0.000     +0.026    0        0      2,133,270      route_release2_second.rst (release 2.0)
+drcx20       ef6a9c6   drc      n/a        n/a       n/a       n/a      n/a    n/a            drc_extra_rules.rst (extra rules, no marker)
 ============ ========= ======== ========== ========= ========= ======== ====== ============== ================================
 
 Area is the logic cell area for synthesis (buffers and ties aside) and

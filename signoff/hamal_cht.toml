@@ -11,9 +11,9 @@ synth = "$results/1_2_yosys.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 
-# The kit's extra rules run flat on one thread, and two of their parts had not finished after
-# 3.5 h on this block (signoff5). The sign-off leaves them out for a block of over 10,000 cells,
-# as a release does, and runs the main rules in full.
+# The sign-off leaves the kit's extra rules out for a block of over 10,000 cells, as a release
+# does, and runs the main rules in full. The extra rules take over two hours here, so they run
+# apart in make drc-extra.
 [decks]
 extra_rules = false
 

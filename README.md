@@ -49,10 +49,12 @@ one before it.
 
 ## Closed and open
 
-- The kit's extra DRC rules have never run to their end on this block.
-  The sign-off configuration leaves them out (`decks.extra_rules =
-  false`), as a release of over 10,000 cells does, and every run prints
-  that. A run of them on route20's GDS had not ended after five hours.
+- The kit's extra DRC rules ran to their end on route20's GDS, which
+  equals the release GDS apart from its dates: 862 rules with the main
+  ones, no marker, 2 h 10 min (drcx20, runs/drc_extra_rules.rst). The
+  sign-off configuration still leaves them out (`decks.extra_rules =
+  false`), as a release of over 10,000 cells does, and `make drc-extra`
+  runs them apart.
 - The strip between `u_ring0` and `u_ring1` at the north edge holds no
   cells. It cannot be closed up at 1.5:1, and a region that drew the
   correlator and the ring controller into it stopped global placement
@@ -89,7 +91,7 @@ the release run of bec40ea rebuilt identically, unless another run is named.
 | outline | 1.5:1, 54% starting utilization; die at most 3,850,000 um2 | 2310.72 x 1549.80 um die (3,581,154 um2), core 1.500:1, 54.5% at the floorplan | route20 |
 | scan | 8 chains within 10%, shift correct | 8 chains of 1,084 or 1,085 flops; shift simulation passes on all 8 | route20 |
 | static IR drop | 3% per rail | 0.15% on VDD, 0.13% on VSS at the workload's power | route20 |
-| DRC, LVS | clean, no waiver | LVS clean; DRC clean on the kit's main rules, extra rules not run to their end | route20 |
+| DRC, LVS | clean, no waiver | LVS clean; DRC clean on the kit's main rules (route20), and on the main and extra rules together, 862 rules (drcx20) | route20, drcx20 |
 | routing | no overflow, no router violation | 0 overflow, 0 router violations | route20 |
 | slew, capacitance, fanout | Liberty's limits, fanout 8 | all within (electrical passes) | route20 |
 | power | workload, typical corner | 51.96 mW | route20 |
@@ -119,6 +121,7 @@ Verilator, Icarus Verilog, SymbiYosys with Yices (for `make proofs`), Python 3 w
 | `make check-views` | the hand-off views against the final database, the pin plan and the latency report |
 | `make unit-cells` | cells, flops and area of each unit from a hierarchical synthesis |
 | `make rls-bench` | the RLS engine alone against the model (in `make ci`); `make rls-bench-plant` runs it on a copy with one schedule error and expects a failure |
+| `make drc-extra` | the kit's extra DRC rules with the main ones on the final GDS, `drc` alone into `build/signoff/drc_extra` (over two hours, outside `make signoff`) |
 | `make pin-table` | rewrites the pin and strap tables of the integration notes from the final database |
 | `make reset-xprop` | four-state Icarus simulation: no control output unknown after reset |
 | `make scan-shift` | shift simulation through all eight chains of a database (`SCAN_ODB`) |
