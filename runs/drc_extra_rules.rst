@@ -39,3 +39,6 @@ it into ``build/signoff/drc_extra``. The copy that drcx20 read was made by
 hand from the configuration of b22aeaa. It differs from the current one in
 two ``[[fault]]`` entries (the files they need and one build command) and
 in the comment above ``[decks]``, and ``--only drc`` reads neither.
+``make drc-extra`` on 66cea94, on the same GDS, ended the same way:
+``PASS drc 3 of 3 items passed, 7504 s``, 862 rules, no marker in any
+part's report.
